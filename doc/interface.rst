@@ -1,0 +1,441 @@
+.. ============================================================================
+.. interface.rst : ports, tags, registers and ordering of iseran_fec
+.. ============================================================================
+
+=============================
+Iseran-FEC interface datasheet
+=============================
+
+1. Overview
+===========
+
+``iseran_fec`` adds one or two parity fragments to every transmitted block of
+data fragments and rebuilds up to two lost data fragments of every received
+block. The transmit path (TX) takes fragments from the transport on the west
+edge and sends them, followed by their parity, to the plane MAC on the east
+edge. The receive path (RX) takes fragments from the MAC on the east edge,
+forwards the data fragments to the transport on the west edge and sends the
+rebuilt fragments to DMA, also on the west edge. A 512-bit host-write bus
+crosses the block from north to south through two register stages.
+
+Everything in this document is seen at the ports and registers. A testbench
+that follows it needs no knowledge of the internals.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The ports of ``iseran_fec`` are listed in the following table. Directions are
+seen from the block.
+
+=====================  =====  ======  =========  ===========================================
+Port                   Dir    Width   Clock      Function
+=====================  =====  ======  =========  ===========================================
+core_clk               in     1                  datapath clock, 1.0 GHz
+cfg_clk                in     1                  register clock, core_clk divided by two
+core_rst_n             in     1       async      core domain reset, active low
+cfg_rst_n              in     1       async      cfg domain reset, active low
+tx_in_tdata            in     256     core_clk   TX fragment data from the transport
+tx_in_tkeep            in     32      core_clk   byte enables
+tx_in_tuser            in     32      core_clk   fragment tag (section 3)
+tx_in_tlast            in     1       core_clk   last beat of a fragment
+tx_in_tvalid           in     1       core_clk   beat valid
+tx_in_tready           out    1       core_clk   beat accepted
+tx_out_tdata           out    256     core_clk   TX data and parity fragments to the MAC
+tx_out_tkeep           out    32      core_clk   byte enables
+tx_out_tuser           out    32      core_clk   fragment tag
+tx_out_tlast           out    1       core_clk   last beat of a fragment
+tx_out_tvalid          out    1       core_clk   beat valid
+tx_out_tready          in     1       core_clk   beat accepted
+rx_in_t*               in/out         core_clk   RX fragments from the MAC, as tx_in
+rx_out_t*              out/in         core_clk   forwarded RX data fragments, as tx_out
+rx_rebuild_t*          out/in         core_clk   rebuilt data fragments to DMA, as tx_out
+host_in_data           in     512     core_clk   host-write data
+host_in_strb           in     64      core_clk   host-write byte strobes
+host_in_valid          in     1       core_clk   host-write valid
+host_out_data          out    512     core_clk   host_in_data two cycles later
+host_out_strb          out    64      core_clk   host_in_strb two cycles later
+host_out_valid         out    1       core_clk   host_in_valid two cycles later
+axil_aw*, axil_w*,     in/out         cfg_clk    AXI4-Lite slave, 12-bit address,
+axil_b*, axil_ar*,                               32-bit data (section 5)
+axil_r*
+scan_en                in     1       shift      scan enable, 0 in functional mode
+test_mode              in     1       shift      test mode, 0 in functional mode
+scan_in                in     32                 scan chain inputs
+scan_out               out    32                 scan chain outputs
+=====================  =====  ======  =========  ===========================================
+
+The AXI4-Lite ports are ``axil_awaddr[11:0]``, ``axil_awvalid``,
+``axil_awready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_wvalid``,
+``axil_wready``, ``axil_bresp[1:0]``, ``axil_bvalid``, ``axil_bready``,
+``axil_araddr[11:0]``, ``axil_arvalid``, ``axil_arready``,
+``axil_rdata[31:0]``, ``axil_rresp[1:0]``, ``axil_rvalid`` and
+``axil_rready``. There are no protection signals.
+
+Until scan insertion, ``scan_out`` is driven low and ``scan_in`` is not read.
+
+2.2 Streams
+-----------
+
+The five streams follow AXI4-Stream. A beat moves when ``tvalid`` and
+``tready`` are both high at a rising edge of ``core_clk``. A fragment is 1 to
+32 beats, with ``tlast`` on its last beat. Byte ``i`` of a beat is
+``tdata[8*i+7:8*i]`` and is byte ``32*b + i`` of the fragment in beat ``b``.
+``tkeep`` is all ones on every beat but the last, and on the last beat it has
+1 to 32 ones from bit 0 upward. Bytes that ``tkeep`` does not cover are taken
+as zero by the coding, and the bytes beyond a fragment's last beat likewise.
+``tuser`` holds the fragment tag, which is the same on every beat of a
+fragment.
+
+A master of the block keeps ``tvalid`` and its beat stable until it is
+accepted. The block's inputs may hold ``tready`` low in any cycle, and the
+block's outputs work with any pattern of ``tready``.
+
+3. Fragment tag
+===============
+
+3.1 Tag fields
+--------------
+
+The 32-bit tag in ``tuser`` has the fields in the following table.
+
+=======  ======  ============================================================
+Bits     Field   Meaning
+=======  ======  ============================================================
+15:0     block   block ID, increasing per link, compared in serial arithmetic
+19:16    index   0 to 13 data fragment, 14 parity row one (P), 15 parity row two (Q)
+23:20    count   k, data fragments in the block; on parity, the number actually coded
+25:24    rows    h, parity rows of the block; 0 passes the fragment through uncoded
+31:26    flags   per stream, section 3.2
+=======  ======  ============================================================
+
+Block IDs are compared in 16-bit serial arithmetic. ID ``a`` is newer than
+``b`` when ``(a - b) mod 65536`` lies from 1 to 32767.
+
+A tag is coded when rows is 1 or 2, count is 1 to 14, and index is either
+below count, 14, or 15 with rows 2. Any other tag is uncoded. Fragments with
+an uncoded tag are forwarded on the data path of their direction and never
+touch the parity state.
+
+3.2 Flags
+---------
+
+The flag bits of each stream are given in the following table. Bits not
+listed are driven 0 on outputs and ignored on inputs.
+
+=============  =====  ==========  ===============================================================
+Stream         Bits   Name        Meaning
+=============  =====  ==========  ===============================================================
+tx_in          all    (none)      ignored
+tx_out         26     uncoded     data fragment forwarded with rows set to 0 by the block
+tx_out         27     partial     parity of a block closed by timeout or eviction
+rx_in          all    (none)      ignored
+rx_out         27:26  class       0 new, 1 open, 2 duplicate, 3 late (section 4.3)
+rx_out         28     passthrough uncoded tag, not tracked
+rx_rebuild     all    (none)      driven 0
+=============  =====  ==========  ===============================================================
+
+4. Operation
+============
+
+4.1 Arithmetic
+--------------
+
+Coding is bytewise in GF(2^8) with the polynomial 0x11D. For data fragments
+``d_0`` to ``d_(k-1)`` of a block, zero-padded to the length of the longest,
+parity row one is ``P = sum d_j`` (XOR) and parity row two is
+``Q = sum c_j * d_j``. The coefficients ``c_0`` to ``c_13`` come from the
+committed coefficient table of the direction (section 5.3). The TX and RX
+tables are separate.
+
+4.2 Transmit path
+-----------------
+
+A TX block opens on a data fragment with index 0 and a coded tag whose block
+ID is neither open nor closed (section 4.5). The block takes k and h from that
+tag and records which core copy of the TX table it uses. Each later data
+fragment of an open block is forwarded and folded into the block's P, and
+into Q when h is 2. The transport sends a block's fragments in index order and
+may interleave up to four blocks. The TX path does not check the order, so a
+fragment with the ID of an open block is coded as the index in its tag says.
+
+Every accepted data beat appears on ``tx_out`` with its tag unchanged, within
+4 cycles counted over cycles with ``tx_out_tready`` high. A data fragment
+that is not coded for one of the following reasons goes out with rows set to
+0 and flag 26 set:
+
+- its ID belongs to a closed block, is older than the history window, or is
+  unknown and the index is not 0,
+- it arrived after a core reset in a block that the TX path did not see from
+  index 0.
+
+A fragment whose tag is uncoded on ``tx_in`` goes out unchanged with flag 26
+clear.
+
+A TX block closes on the first of the following events:
+
+- the fragment with index ``k - 1`` is accepted to its last beat (filled),
+- its timer expires (timeout),
+- a fifth block opens while four are open, which closes the oldest open
+  block (eviction).
+
+On close, the block's parity is queued. Parity fragments leave in the order
+the blocks closed, P first and Q second when h is 2. Each parity fragment has
+as many beats as the longest data fragment coded in the block, with ``tkeep``
+all ones. Its tag holds the block ID, index 14 or 15, the number of data
+fragments actually coded as count, h as rows, and flag 27 when the block
+closed by timeout or eviction.
+
+``tx_in_tready`` is low while parity is sent, and rises again three cycles
+before the last parity beat, so that a waiting data fragment follows the
+parity without a gap. The sustained rate is one ``tx_out`` beat per cycle,
+parity included, when ``tx_out_tready`` stays high.
+
+``tx_in_tready`` is also low for one cycle in the following cases:
+
+- after the last beat of a fragment with an odd beat count, when the next
+  beat is offered,
+- at each fragment boundary while four TX blocks are open, so that the tag
+  of the waiting fragment is classified before its first beat is accepted.
+
+4.3 Receive path
+----------------
+
+Each fragment on ``rx_in`` is classified on its first beat. The classes are
+given in the following table.
+
+=========  ===============================================================  ==============================
+Class      Condition                                                        Action
+=========  ===============================================================  ==============================
+new        ID newer than every ID seen, or in the history window and       opens a block, folded
+           never opened
+open       ID of an open block, fragment not yet received                   folded
+duplicate  ID of an open block, fragment already received                   not folded
+late       ID of a closed block in the history window, or older than it    not folded
+=========  ===============================================================  ==============================
+
+Data fragments are forwarded on ``rx_out`` in every class, with the class in
+flags 27:26, within 4 cycles counted over cycles with ``rx_out_tready`` high.
+Parity fragments are consumed and never forwarded. Uncoded fragments are
+forwarded with flag 28 set and class 0.
+
+An open RX block records its ID, k, h, the received data and parity
+fragments, its longest fragment in beats, the table copy and a timer. A
+parity fragment's count lowers k when it is smaller, because the sender coded
+only that many fragments. For data fragment j the block adds ``d`` into S1 and
+``c_j * d`` into S2. P is added into S1 and Q into S2.
+
+An RX block closes on the first of the following events:
+
+- all k data fragments have arrived (complete, nothing to rebuild),
+- its timer expires (timeout),
+- a new block needs a context while four are open, which closes the oldest
+  (eviction).
+
+On a timeout or an eviction the missing data fragments are rebuilt when the
+following holds, and the block is counted as unrecoverable otherwise:
+
+- one missing fragment x, with P received, or with Q received and
+  ``c_x != 0``,
+- two missing fragments x and y, with P and Q received, ``c_x`` and ``c_y``
+  not zero, and ``c_x != c_y``.
+
+Rebuilt fragments leave on ``rx_rebuild`` in ascending index order. Each has
+as many beats as the block's longest fragment, ``tkeep`` all ones, and a tag
+with the block ID, its index, k as count, h as rows and flags 0. With
+``REBUILD_LANES`` at 32 a rebuilt fragment of 32 beats takes 32 cycles, and
+64 cycles at 16 lanes.
+
+A rebuild pass starts only at a fragment boundary of ``rx_in``. ``rx_in_tready``
+is low from its start until its last rebuilt beat has been read from the
+banks. ``rx_in_tready`` is also low for one cycle after the last beat of a
+fragment with an odd beat count, as on TX.
+
+When a new block finds all four contexts open, its first beat is accepted and
+forwarded at once, ``rx_in_tready`` then stays low while the oldest block is
+closed, decoded and rebuilt, and the accepted beat is folded into the freed
+context afterwards.
+
+4.4 Timers
+----------
+
+Each open block has a timer that counts ``core_clk`` cycles from the cycle
+the block opened. It expires when it reaches the value of TX_TIMEOUT or
+RX_TIMEOUT. A value of 0 disables timeouts.
+
+4.5 History window
+------------------
+
+Each direction keeps the highest block ID opened since the last core reset
+(H) and a record of which IDs from ``H - 63`` to ``H`` have been closed. The
+first coded fragment after a core reset sets H. An ID that is newer than H
+moves H forward. An ID older than ``H - 63`` is late.
+
+4.6 Host-write bus
+------------------
+
+``host_out_data``, ``host_out_strb`` and ``host_out_valid`` repeat the host
+inputs exactly two ``core_clk`` cycles later. The bus has no flow control.
+
+5. Registers
+============
+
+5.1 Access
+----------
+
+The AXI4-Lite slave runs on ``cfg_clk``. It takes one write and one read at a
+time. The write address and data may come in either order. Every register is
+32 bits wide at a word address. Write strobes select the bytes written.
+
+The responses are given in the following table.
+
+===========================================================  ========  ==========
+Access                                                       Response  Read data
+===========================================================  ========  ==========
+mapped register                                              OKAY      value
+write to a read-only register                                OKAY      (ignored)
+core-domain register (0x100 and above) while core in reset   SLVERR    0
+unmapped address                                             DECERR    0
+===========================================================  ========  ==========
+
+5.2 Register map
+----------------
+
+The registers are listed in the following table. RW registers return the
+value written. All cfg-domain registers return to the reset value on a cfg
+reset. Core-domain counters are 32 bits, wrap around, and clear on a core
+reset.
+
+======  ====================  ====  ==========  ===========================================================
+Offset  Name                  Type  Reset       Contents
+======  ====================  ====  ==========  ===========================================================
+0x000   ID                    RO    0x46454301  block identifier and version
+0x004   CAPABILITY            RO    see text    [7:0] REBUILD_LANES, [11:8] TX contexts (4), [15:12] RX contexts (4), [19:16] data fragments (14), [21:20] parity rows (2)
+0x008   CONTROL               RW    0x0         [0] TX_COMMIT, [1] RX_COMMIT, write 1 to commit; read as 0
+0x00C   STATUS                RO    0x0         [0] TX commit pending, [1] RX commit pending, [2] core domain in reset, [4] TX current copy, [5] RX current copy
+0x010   TX_TIMEOUT            RW    0x1000      [15:0] TX block timeout in core_clk cycles, 0 disables
+0x014   RX_TIMEOUT            RW    0x1000      [15:0] RX block timeout in core_clk cycles, 0 disables
+0x020   TX_COEF_SHADOW0..3    RW    see 5.3     TX coefficients, byte b of word w is c_(4w+b)
+0x030   RX_COEF_SHADOW0..3    RW    see 5.3     RX coefficients, same layout
+0x040   TX_COEF_COMMITTED0..3 RO    see 5.3     TX committed table
+0x050   RX_COEF_COMMITTED0..3 RO    see 5.3     RX committed table
+0x100   TX_DATA_CODED         RO    0           data fragments folded into TX parity
+0x104   TX_PARITY_SENT        RO    0           parity fragments sent
+0x108   TX_CLOSED_FILLED      RO    0           TX blocks closed when filled
+0x10C   TX_CLOSED_TIMEOUT     RO    0           TX blocks closed by timeout
+0x110   TX_CLOSED_EVICTED     RO    0           TX blocks closed by eviction
+0x114   TX_UNCODED            RO    0           data fragments forwarded with flag 26
+0x118   TX_RESET_DROPPED      RO    0           tx_in beats dropped after a core reset
+0x140   RX_DATA_FOLDED        RO    0           data fragments folded
+0x144   RX_PARITY_FOLDED      RO    0           parity fragments folded
+0x148   RX_DUPLICATE          RO    0           fragments classed duplicate
+0x14C   RX_LATE               RO    0           fragments classed late
+0x150   RX_CLOSED_COMPLETE    RO    0           RX blocks closed complete
+0x154   RX_CLOSED_TIMEOUT     RO    0           RX blocks closed by timeout
+0x158   RX_CLOSED_EVICTED     RO    0           RX blocks closed by eviction
+0x15C   RX_REBUILT            RO    0           fragments rebuilt
+0x160   RX_UNRECOVERABLE      RO    0           blocks that could not be rebuilt
+0x164   RX_RESET_DROPPED      RO    0           rx_in beats dropped after a core reset
+======  ====================  ====  ==========  ===========================================================
+
+Bytes 2 and 3 of word 3 of each coefficient table read 0 and ignore writes.
+A counter that is counted by both a close and a fragment event in one cycle
+counts both.
+
+5.3 Coefficient tables
+----------------------
+
+Each direction has a shadow table and a committed table in the cfg domain,
+and two core copies. Software writes the shadow table, then writes 1 to the
+direction's commit bit. The commit copies the shadow table into the committed
+table in one cycle and sets the pending bit. The core domain then loads the
+committed table into the core copy that no open block uses, makes it the
+current copy and clears the pending bit. Every block uses the current copy
+of the cycle in which it opened, from open to close, so no block is ever
+coded or solved with a mix of two tables. When both copies are in use, the
+load waits until one is free.
+
+The default coefficient of entry j is ``alpha^j`` with ``alpha = 0x02``:
+0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80, 0x1D, 0x3A, 0x74, 0xE8,
+0xCD, 0x87. The CAPABILITY reset value with 32 rebuild lanes is 0x002E4420.
+
+6. Resets
+=========
+
+The two resets are independent. Each is asserted asynchronously and released
+synchronously to its own clock.
+
+A core reset alone does the following:
+
+- ``tx_in_tready`` and ``rx_in_tready`` are low, and ``tx_out_tvalid``,
+  ``rx_out_tvalid``, ``rx_rebuild_tvalid`` and ``host_out_valid`` are low,
+  from the assertion until the release,
+- every open block, queued parity and rebuild, and every beat in flight is
+  dropped, and the counters clear,
+- both core copies of each table are loaded from the committed table, and
+  copy 0 becomes current,
+- after the release, each stream input accepts and drops beats up to and
+  including the first beat with ``tlast``, because the neighbors were not
+  reset and may be in mid-fragment. The TX path then codes only blocks that
+  it sees from index 0, and the RX path folds only fragments that it sees
+  whole,
+- the registers, the shadow and committed tables and the timeouts keep their
+  values.
+
+A cfg reset alone does the following:
+
+- ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low and no
+  response is given, from the assertion until the release. An access in
+  progress at the assertion is dropped without a response,
+- every cfg-domain register, the shadow tables and the committed tables
+  return to their reset values, including the timeouts,
+- the core copies and the current copy are kept, so open and later blocks
+  use the last committed table until software commits again.
+
+An access that starts in the first cycle after either reset is released is
+served normally.
+
+7. Ordering and contention
+==========================
+
+7.1 Bank access
+---------------
+
+Each direction has an even and an odd bank. A beat is read in one cycle and
+written back in the next, and consecutive beats use alternate banks. The one
+idle input cycle after a fragment with an odd beat count keeps a read and a
+write from meeting on one bank, so folds never collide. TX parity readout
+runs only while ``tx_in`` is stalled, and it reads after the last fold of the
+block has been written. An RX rebuild pass starts only at a fragment boundary
+after the fold of the last accepted beat has been written, and ``rx_in``
+stays stalled until its reads end, so a rebuild always reads the complete
+syndromes and a fold never meets a rebuild read.
+
+7.2 Tracker classification
+--------------------------
+
+A fragment is classified with the tracker state of the cycle in which its
+first beat is accepted. A timer that expires in that cycle closes the block
+first, so the fragment is classed late on RX and goes out uncoded on TX.
+Fragments are classified one at a time in the order they are accepted, so a
+fragment that opens a block makes the next fragment of that ID open, not
+new. A fragment that arrives complete before a duplicate of itself is folded
+once and the duplicate is not folded.
+
+7.3 Commit against open blocks
+------------------------------
+
+A block that opens in the cycle in which the core copy is loaded uses the
+previous copy. A block that opens one cycle later uses the new copy. A commit
+while a load is pending is merged into it, and the load then takes the latest
+committed table.
+
+7.4 Registers during resets
+---------------------------
+
+During a cfg reset no access completes. During a core reset the cfg-domain
+registers are served normally, and the core-domain registers respond with
+SLVERR. A read and a write of the same register accepted in one cycle return
+the value from before the write.

@@ -1,0 +1,132 @@
+.. ============================================================================
+.. microarchitecture.rst : unit partition and internal interfaces
+.. ============================================================================
+
+==============================
+Iseran-FEC micro-architecture
+==============================
+
+1. Partition
+============
+
+The top ``iseran_fec`` holds the two reset synchronizers, the registers, the
+host pipeline, the TX and RX paths and the eight SRAM wrappers. The SRAMs sit
+at the top so that their instance names are the floorplan's. The units and
+their files are listed in the following table.
+
+=========================  ====================  ===========================================
+Instance                   Module                Contents
+=========================  ====================  ===========================================
+u_core_reset_sync          fec_reset_sync        core_rst_n synchronizer
+u_cfg_reset_sync           fec_reset_sync        cfg_rst_n synchronizer
+u_regs                     fec_regs              AXI4-Lite slave, tables, counters
+u_host_pipe                fec_host_pipe         two host-write stages
+u_tx_path                  fec_tx_path           fec_tx_tracker, fec_tx_encoder
+u_rx_path                  fec_rx_path           fec_rx_tracker, fec_rx_bank_arbiter,
+                                                 fec_rx_syndrome, fec_solver, fec_rebuild
+u_tx_even_p, u_tx_even_q   fec_sram_64x256       TX even bank
+u_tx_odd_p, u_tx_odd_q     fec_sram_64x256       TX odd bank
+u_rx_even_s1, u_rx_even_s2 fec_sram_64x256       RX even bank
+u_rx_odd_s1, u_rx_odd_s2   fec_sram_64x256       RX odd bank
+=========================  ====================  ===========================================
+
+2. Common rules
+===============
+
+2.1 Resets and clocks
+---------------------
+
+``rst_n`` of every unit is the synchronized reset of its domain. All flops
+except the reset synchronizers use it as a synchronous reset, or have no
+reset where their value is qualified by a reset flop. The handshake outputs
+of the streams (``in_tready``, ``out_tvalid``) and ``host_out_valid`` are
+ANDed with ``rst_n`` after their register, so that they fall in the cycle the
+reset asserts and not one edge later.
+
+2.2 Clock gating
+----------------
+
+At least 90% of the flops sit behind a ``fec_clock_gate``. A group of flops
+that loads only under an enable gets its own gate with that enable and
+``test_enable`` on ``scan_en``, and its flops then load every gated edge.
+Enables come from registers of the previous cycle, except at the edge
+registers of the streams and the host bus, where the enable is the port
+handshake of the same cycle and one gate serves each group of eight byte
+lanes. Reset flops keep a free clock or a gate whose enable includes the
+reset.
+
+2.3 Fan-out
+-----------
+
+Coefficients and lane valids are registered and replicated per group of eight
+lanes. Replicated registers carry ``(* keep *)`` so that synthesis does not
+merge them.
+
+3. Interfaces
+=============
+
+3.1 Configuration and counters
+------------------------------
+
+``fec_regs`` drives the timeouts and the two core copies of each table, and
+``coef_current`` selects the copy that a newly opened block records. A path
+reports in ``coef_in_use`` the copies used by its open blocks, and the
+registers load a commit only into a copy whose bit is 0, then flip
+``coef_current`` in the cycle after the load. Entry j of a copy is
+``coef_copyN[8*j+7:8*j]``. The timeouts are cfg-domain registers read
+directly by the core paths, since the clocks are synchronous.
+
+Each path pulses one bit of ``events`` for each counted event. A unit raises a
+bit at most once per cycle, so counters add 1. The bits are given in the
+following table.
+
+=====  ======================  ======================
+Bit    TX event                RX event
+=====  ======================  ======================
+0      TX_DATA_CODED           RX_DATA_FOLDED
+1      TX_PARITY_SENT          RX_PARITY_FOLDED
+2      TX_CLOSED_FILLED        RX_DUPLICATE
+3      TX_CLOSED_TIMEOUT       RX_LATE
+4      TX_CLOSED_EVICTED       RX_CLOSED_COMPLETE
+5      TX_UNCODED              RX_CLOSED_TIMEOUT
+6      TX_RESET_DROPPED        RX_CLOSED_EVICTED
+7                              RX_REBUILT
+8                              RX_UNRECOVERABLE
+9                              RX_RESET_DROPPED
+=====  ======================  ======================
+
+A fragment event is raised on the fragment's first beat, a drop event on each
+dropped beat, and a close event once per block.
+
+3.2 Banks
+---------
+
+Each bank drives one ``ce``, ``we`` and ``addr`` to both of its macros. The
+address is ``slot * 16 + beat / 2``. Read data appears on ``rdata`` in the
+cycle after a read (``ce`` high, ``we`` low) and holds until the next read.
+A slot's written-beat map makes the first write of each beat in a block load
+the new value instead of adding to the stale word.
+
+3.3 Solver
+----------
+
+``fec_solver`` takes a one-cycle ``start`` with the block's received data
+bitmap, k, the parity rows received and the block's table copy, and pulses
+``done`` when its outputs are valid. They hold until the next ``start``.
+``missing`` gives the number of lost data fragments (0 to 2, or 3 for more),
+``index_x`` and ``index_y`` the lost indices in ascending order, and
+``(a_x, b_x)`` and ``(a_y, b_y)`` their rebuild coefficients, so that
+``d_x = a_x * S1 + b_x * S2``. ``recoverable`` is 0 when the rules of the
+interface document are not met.
+
+3.4 Rebuild
+-----------
+
+``fec_rebuild`` takes a one-cycle ``start`` with the slot, the last beat
+number, the pair ``(coef_a, coef_b)`` and the tag of the rebuilt fragment.
+It then owns the RX banks: it issues one read per cycle, or one every second
+cycle at 16 lanes, alternating even and odd from beat 0, through
+``rd_valid``, ``rd_odd`` and ``rd_addr``, and the bank arbiter passes them
+to the macros unchanged. Read data comes back on the next cycle.
+``reads_done`` pulses after the last read has been issued. The unit pauses
+its reads while ``out_tready`` holds it back, so no beat is lost.
