@@ -2,9 +2,9 @@
 .. interface.rst : ports, tags, registers and ordering of iseran_fec
 .. ============================================================================
 
-=============================
+==============================
 Iseran-FEC interface datasheet
-=============================
+==============================
 
 1. Overview
 ===========
@@ -30,42 +30,40 @@ that follows it needs no knowledge of the internals.
 The ports of ``iseran_fec`` are listed in the following table. Directions are
 seen from the block.
 
-=====================  =====  ======  =========  ===========================================
-Port                   Dir    Width   Clock      Function
-=====================  =====  ======  =========  ===========================================
-core_clk               in     1                  datapath clock, 1.0 GHz
-cfg_clk                in     1                  register clock, core_clk divided by two
-core_rst_n             in     1       async      core domain reset, active low
-cfg_rst_n              in     1       async      cfg domain reset, active low
-tx_in_tdata            in     256     core_clk   TX fragment data from the transport
-tx_in_tkeep            in     32      core_clk   byte enables
-tx_in_tuser            in     32      core_clk   fragment tag (section 3)
-tx_in_tlast            in     1       core_clk   last beat of a fragment
-tx_in_tvalid           in     1       core_clk   beat valid
-tx_in_tready           out    1       core_clk   beat accepted
-tx_out_tdata           out    256     core_clk   TX data and parity fragments to the MAC
-tx_out_tkeep           out    32      core_clk   byte enables
-tx_out_tuser           out    32      core_clk   fragment tag
-tx_out_tlast           out    1       core_clk   last beat of a fragment
-tx_out_tvalid          out    1       core_clk   beat valid
-tx_out_tready          in     1       core_clk   beat accepted
-rx_in_t*               in/out         core_clk   RX fragments from the MAC, as tx_in
-rx_out_t*              out/in         core_clk   forwarded RX data fragments, as tx_out
-rx_rebuild_t*          out/in         core_clk   rebuilt data fragments to DMA, as tx_out
-host_in_data           in     512     core_clk   host-write data
-host_in_strb           in     64      core_clk   host-write byte strobes
-host_in_valid          in     1       core_clk   host-write valid
-host_out_data          out    512     core_clk   host_in_data two cycles later
-host_out_strb          out    64      core_clk   host_in_strb two cycles later
-host_out_valid         out    1       core_clk   host_in_valid two cycles later
-axil_aw*, axil_w*,     in/out         cfg_clk    AXI4-Lite slave, 12-bit address,
-axil_b*, axil_ar*,                               32-bit data (section 5)
-axil_r*
-scan_en                in     1       shift      scan enable, 0 in functional mode
-test_mode              in     1       shift      test mode, 0 in functional mode
-scan_in                in     32                 scan chain inputs
-scan_out               out    32                 scan chain outputs
-=====================  =====  ======  =========  ===========================================
+==============  ======  =====  ========  ========================================
+Port            Dir     Width  Clock     Function
+==============  ======  =====  ========  ========================================
+core_clk        in      1                datapath clock, 1.0 GHz
+cfg_clk         in      1                register clock, core_clk divided by two
+core_rst_n      in      1      async     core domain reset, active low
+cfg_rst_n       in      1      async     cfg domain reset, active low
+tx_in_tdata     in      256    core_clk  TX fragment data from the transport
+tx_in_tkeep     in      32     core_clk  byte enables
+tx_in_tuser     in      32     core_clk  fragment tag (section 3)
+tx_in_tlast     in      1      core_clk  last beat of a fragment
+tx_in_tvalid    in      1      core_clk  beat valid
+tx_in_tready    out     1      core_clk  beat accepted
+tx_out_tdata    out     256    core_clk  TX data and parity fragments to the MAC
+tx_out_tkeep    out     32     core_clk  byte enables
+tx_out_tuser    out     32     core_clk  fragment tag
+tx_out_tlast    out     1      core_clk  last beat of a fragment
+tx_out_tvalid   out     1      core_clk  beat valid
+tx_out_tready   in      1      core_clk  beat accepted
+rx_in_t*        in             core_clk  RX fragments from the MAC, as tx_in
+rx_out_t*       out            core_clk  forwarded RX data fragments, as tx_out
+rx_rebuild_t*   out            core_clk  rebuilt data fragments to DMA, as tx_out
+host_in_data    in      512    core_clk  host-write data
+host_in_strb    in      64     core_clk  host-write byte strobes
+host_in_valid   in      1      core_clk  host-write valid
+host_out_data   out     512    core_clk  host_in_data two cycles later
+host_out_strb   out     64     core_clk  host_in_strb two cycles later
+host_out_valid  out     1      core_clk  host_in_valid two cycles later
+axil_*          in/out         cfg_clk   AXI4-Lite slave (section 5)
+scan_en         in      1                scan enable, 0 in functional mode
+test_mode       in      1                test mode, 0 in functional mode
+scan_in         in      32               scan chain inputs
+scan_out        out     32               scan chain outputs
+==============  ======  =====  ========  ========================================
 
 The AXI4-Lite ports are ``axil_awaddr[11:0]``, ``axil_awvalid``,
 ``axil_awready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_wvalid``,
@@ -125,17 +123,17 @@ touch the parity state.
 The flag bits of each stream are given in the following table. Bits not
 listed are driven 0 on outputs and ignored on inputs.
 
-=============  =====  ==========  ===============================================================
-Stream         Bits   Name        Meaning
-=============  =====  ==========  ===============================================================
-tx_in          all    (none)      ignored
-tx_out         26     uncoded     data fragment forwarded with rows set to 0 by the block
-tx_out         27     partial     parity of a block closed by timeout or eviction
-rx_in          all    (none)      ignored
-rx_out         27:26  class       0 new, 1 open, 2 duplicate, 3 late (section 4.3)
-rx_out         28     passthrough uncoded tag, not tracked
-rx_rebuild     all    (none)      driven 0
-=============  =====  ==========  ===============================================================
+==========  =====  ===========  =======================================================
+Stream      Bits   Name         Meaning
+==========  =====  ===========  =======================================================
+tx_in       all    (none)       ignored
+tx_out      26     uncoded      data fragment forwarded with rows set to 0 by the block
+tx_out      27     partial      parity of a block closed by timeout or eviction
+rx_in       all    (none)       ignored
+rx_out      27:26  class        0 new, 1 open, 2 duplicate, 3 late (section 4.3)
+rx_out      28     passthrough  uncoded tag, not tracked
+rx_rebuild  all    (none)       driven 0
+==========  =====  ===========  =======================================================
 
 4. Operation
 ============
@@ -206,15 +204,14 @@ parity included, when ``tx_out_tready`` stays high.
 Each fragment on ``rx_in`` is classified on its first beat. The classes are
 given in the following table.
 
-=========  ===============================================================  ==============================
-Class      Condition                                                        Action
-=========  ===============================================================  ==============================
-new        ID newer than every ID seen, or in the history window and       opens a block, folded
-           never opened
-open       ID of an open block, fragment not yet received                   folded
-duplicate  ID of an open block, fragment already received                   not folded
-late       ID of a closed block in the history window, or older than it    not folded
-=========  ===============================================================  ==============================
+=========  ======================================================================  =====================
+Class      Condition                                                               Action
+=========  ======================================================================  =====================
+new        ID newer than every ID seen, or in the history window and never opened  opens a block, folded
+open       ID of an open block, fragment not yet received                          folded
+duplicate  ID of an open block, fragment already received                          not folded
+late       ID of a closed block in the history window, or older than the window    not folded
+=========  ======================================================================  =====================
 
 Data fragments are forwarded on ``rx_out`` in every class, with the class in
 flags 27:26, within 4 cycles counted over cycles with ``rx_out_tready`` high.
@@ -308,37 +305,37 @@ value written. All cfg-domain registers return to the reset value on a cfg
 reset. Core-domain counters are 32 bits, wrap around, and clear on a core
 reset.
 
-======  ====================  ====  ==========  ===========================================================
-Offset  Name                  Type  Reset       Contents
-======  ====================  ====  ==========  ===========================================================
-0x000   ID                    RO    0x46454301  block identifier and version
-0x004   CAPABILITY            RO    see text    [7:0] REBUILD_LANES, [11:8] TX contexts (4), [15:12] RX contexts (4), [19:16] data fragments (14), [21:20] parity rows (2)
-0x008   CONTROL               RW    0x0         [0] TX_COMMIT, [1] RX_COMMIT, write 1 to commit; read as 0
-0x00C   STATUS                RO    0x0         [0] TX commit pending, [1] RX commit pending, [2] core domain in reset, [4] TX current copy, [5] RX current copy
-0x010   TX_TIMEOUT            RW    0x1000      [15:0] TX block timeout in core_clk cycles, 0 disables
-0x014   RX_TIMEOUT            RW    0x1000      [15:0] RX block timeout in core_clk cycles, 0 disables
-0x020   TX_COEF_SHADOW0..3    RW    see 5.3     TX coefficients, byte b of word w is c_(4w+b)
-0x030   RX_COEF_SHADOW0..3    RW    see 5.3     RX coefficients, same layout
-0x040   TX_COEF_COMMITTED0..3 RO    see 5.3     TX committed table
-0x050   RX_COEF_COMMITTED0..3 RO    see 5.3     RX committed table
-0x100   TX_DATA_CODED         RO    0           data fragments folded into TX parity
-0x104   TX_PARITY_SENT        RO    0           parity fragments sent
-0x108   TX_CLOSED_FILLED      RO    0           TX blocks closed when filled
-0x10C   TX_CLOSED_TIMEOUT     RO    0           TX blocks closed by timeout
-0x110   TX_CLOSED_EVICTED     RO    0           TX blocks closed by eviction
-0x114   TX_UNCODED            RO    0           data fragments forwarded with flag 26
-0x118   TX_RESET_DROPPED      RO    0           tx_in beats dropped after a core reset
-0x140   RX_DATA_FOLDED        RO    0           data fragments folded
-0x144   RX_PARITY_FOLDED      RO    0           parity fragments folded
-0x148   RX_DUPLICATE          RO    0           fragments classed duplicate
-0x14C   RX_LATE               RO    0           fragments classed late
-0x150   RX_CLOSED_COMPLETE    RO    0           RX blocks closed complete
-0x154   RX_CLOSED_TIMEOUT     RO    0           RX blocks closed by timeout
-0x158   RX_CLOSED_EVICTED     RO    0           RX blocks closed by eviction
-0x15C   RX_REBUILT            RO    0           fragments rebuilt
-0x160   RX_UNRECOVERABLE      RO    0           blocks that could not be rebuilt
-0x164   RX_RESET_DROPPED      RO    0           rx_in beats dropped after a core reset
-======  ====================  ====  ==========  ===========================================================
+======  ========================  =======  ==================  ==========================================================================================================================
+Offset  Name                      Type     Reset               Contents
+======  ========================  =======  ==================  ==========================================================================================================================
+0x000   ID                        RO       0x46454301          block identifier and version
+0x004   CAPABILITY                RO       see text            [7:0] REBUILD_LANES, [11:8] TX contexts (4), [15:12] RX contexts (4), [19:16] data fragments (14), [21:20] parity rows (2)
+0x008   CONTROL                   RW       0x0                 [0] TX_COMMIT, [1] RX_COMMIT, write 1 to commit; read as 0
+0x00C   STATUS                    RO       0x0                 [0] TX commit pending, [1] RX commit pending, [2] core domain in reset, [4] TX current copy, [5] RX current copy
+0x010   TX_TIMEOUT                RW       0x1000              [15:0] TX block timeout in core_clk cycles, 0 disables
+0x014   RX_TIMEOUT                RW       0x1000              [15:0] RX block timeout in core_clk cycles, 0 disables
+0x020   TX_COEF_SHADOW0..3        RW       see 5.3             TX coefficients, byte b of word w is c_(4w+b)
+0x030   RX_COEF_SHADOW0..3        RW       see 5.3             RX coefficients, same layout
+0x040   TX_COEF_COMMITTED0..3 RO  see 5.3  TX committed table
+0x050   RX_COEF_COMMITTED0..3 RO  see 5.3  RX committed table
+0x100   TX_DATA_CODED             RO       0                   data fragments folded into TX parity
+0x104   TX_PARITY_SENT            RO       0                   parity fragments sent
+0x108   TX_CLOSED_FILLED          RO       0                   TX blocks closed when filled
+0x10C   TX_CLOSED_TIMEOUT         RO       0                   TX blocks closed by timeout
+0x110   TX_CLOSED_EVICTED         RO       0                   TX blocks closed by eviction
+0x114   TX_UNCODED                RO       0                   data fragments forwarded with flag 26
+0x118   TX_RESET_DROPPED          RO       0                   tx_in beats dropped after a core reset
+0x140   RX_DATA_FOLDED            RO       0                   data fragments folded
+0x144   RX_PARITY_FOLDED          RO       0                   parity fragments folded
+0x148   RX_DUPLICATE              RO       0                   fragments classed duplicate
+0x14C   RX_LATE                   RO       0                   fragments classed late
+0x150   RX_CLOSED_COMPLETE        RO       0                   RX blocks closed complete
+0x154   RX_CLOSED_TIMEOUT         RO       0                   RX blocks closed by timeout
+0x158   RX_CLOSED_EVICTED         RO       0                   RX blocks closed by eviction
+0x15C   RX_REBUILT                RO       0                   fragments rebuilt
+0x160   RX_UNRECOVERABLE          RO       0                   blocks that could not be rebuilt
+0x164   RX_RESET_DROPPED          RO       0                   rx_in beats dropped after a core reset
+======  ========================  =======  ==================  ==========================================================================================================================
 
 Bytes 2 and 3 of word 3 of each coefficient table read 0 and ignore writes.
 A counter that is counted by both a close and a fragment event in one cycle
@@ -392,10 +389,14 @@ A cfg reset alone does the following:
 - every cfg-domain register, the shadow tables and the committed tables
   return to their reset values, including the timeouts,
 - the core copies and the current copy are kept, so open and later blocks
-  use the last committed table until software commits again.
+  use the last committed table until software commits again. A commit whose
+  load is still pending is dropped.
 
-An access that starts in the first cycle after either reset is released is
-served normally.
+Each reset ends inside the block on the second rising edge of its clock
+after the pin rises, when its synchronizer releases. The ready signals of
+that domain rise in the same cycle, and an access or a beat offered in that
+first cycle is served normally. The host bus has no ready, so the NIC must
+not write on it before the core reset has ended (STATUS bit 2 reads 0).
 
 7. Ordering and contention
 ==========================
@@ -407,8 +408,9 @@ Each direction has an even and an odd bank. A beat is read in one cycle and
 written back in the next, and consecutive beats use alternate banks. The one
 idle input cycle after a fragment with an odd beat count keeps a read and a
 write from meeting on one bank, so folds never collide. TX parity readout
-runs only while ``tx_in`` is stalled, and it reads after the last fold of the
-block has been written. An RX rebuild pass starts only at a fragment boundary
+starts after the last fold of the block has been written, and the first
+folds of the next fragment after ``tx_in_tready`` rises again are placed so
+that they never meet a parity read on one bank. An RX rebuild pass starts only at a fragment boundary
 after the fold of the last accepted beat has been written, and ``rx_in``
 stays stalled until its reads end, so a rebuild always reads the complete
 syndromes and a fold never meets a rebuild read.

@@ -14,21 +14,20 @@ host pipeline, the TX and RX paths and the eight SRAM wrappers. The SRAMs sit
 at the top so that their instance names are the floorplan's. The units and
 their files are listed in the following table.
 
-=========================  ====================  ===========================================
-Instance                   Module                Contents
-=========================  ====================  ===========================================
-u_core_reset_sync          fec_reset_sync        core_rst_n synchronizer
-u_cfg_reset_sync           fec_reset_sync        cfg_rst_n synchronizer
-u_regs                     fec_regs              AXI4-Lite slave, tables, counters
-u_host_pipe                fec_host_pipe         two host-write stages
-u_tx_path                  fec_tx_path           fec_tx_tracker, fec_tx_encoder
-u_rx_path                  fec_rx_path           fec_rx_tracker, fec_rx_bank_arbiter,
-                                                 fec_rx_syndrome, fec_solver, fec_rebuild
-u_tx_even_p, u_tx_even_q   fec_sram_64x256       TX even bank
-u_tx_odd_p, u_tx_odd_q     fec_sram_64x256       TX odd bank
-u_rx_even_s1, u_rx_even_s2 fec_sram_64x256       RX even bank
-u_rx_odd_s1, u_rx_odd_s2   fec_sram_64x256       RX odd bank
-=========================  ====================  ===========================================
+==========================  ===============  =============================================================================
+Instance                    Module           Contents
+==========================  ===============  =============================================================================
+u_core_reset_sync           fec_reset_sync   core_rst_n synchronizer
+u_cfg_reset_sync            fec_reset_sync   cfg_rst_n synchronizer
+u_regs                      fec_regs         AXI4-Lite slave, tables, counters
+u_host_pipe                 fec_host_pipe    two host-write stages
+u_tx_path                   fec_tx_path      fec_tx_tracker, fec_tx_encoder
+u_rx_path                   fec_rx_path      fec_rx_tracker, fec_rx_bank_arbiter, fec_rx_syndrome, fec_solver, fec_rebuild
+u_tx_even_p, u_tx_even_q    fec_sram_64x256  TX even bank
+u_tx_odd_p, u_tx_odd_q      fec_sram_64x256  TX odd bank
+u_rx_even_s1, u_rx_even_s2  fec_sram_64x256  RX even bank
+u_rx_odd_s1, u_rx_odd_s2    fec_sram_64x256  RX odd bank
+==========================  ===============  =============================================================================
 
 2. Common rules
 ===============

@@ -1,0 +1,194 @@
+.. ============================================================================
+.. design_review.rst : Iseran-FEC design review findings and their coverage
+.. ============================================================================
+
+========================
+Iseran-FEC design review
+========================
+
+1. Scope
+========
+
+The plan of ``iseran_fec`` was reviewed by working concrete cases through it
+before design work began: area and pin counts against the floorplan, timing
+budgets across the boundaries and corners, the clock and power plans, and
+the hazards of the design itself. Every fault was shown with a failing case,
+and the plan was corrected. The specification (doc/specification.rst) and the
+interface datasheet (doc/interface.rst) hold the corrected plan.
+
+2. Findings
+===========
+
+The findings are given in the following table with the fix and the test or
+run that covers each one. Runs of the testbench are written as test=NAME.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A 40-byte fragment keeps only lanes 0 to 7 in its second beat. The
+       operand registers of lanes 8 to 31 are held for power and still
+       contain beat 0, so P and Q take those bytes where the model adds zero.
+       RX holds other stale bytes, so the rebuild of the block is wrong too.
+     - high
+     - Both terms of the T1 XOR are ANDed with the registered ``tkeep`` and a
+       row enable. The operand registers stay held for power.
+     - test=short, with a short fragment after one of other content and a
+       rebuild of a short-fragment block
+   * - 2
+     - Four TX blocks are open and the first beat of block 104 is already in
+       T0 when the lookup evicts block 100. The beat either overwrites word 0
+       of a slot whose parity is still to be read, or waits 36 to 68 cycles
+       against the 4-cycle latency limit.
+     - high
+     - TX classifies the waiting tag before acceptance, with ``tx_in_tready``
+       low for one cycle at each fragment boundary while four blocks are
+       open. RX forwards the beat at once, holds it in a fold register and
+       stalls ``rx_in`` while the evicted block is decoded and rebuilt.
+     - test=ordering, with five interleaved TX blocks and an RX loss closed
+       by a full tracker, latencies printed
+   * - 3
+     - In-order traffic closes block 7 complete on its eighth data fragment.
+       Its P then finds ID 7 outside a history of the 16 IDs below H, opens a
+       context and is later counted as unrecoverable. This happens for every
+       block.
+     - high
+     - The closed-ID history covers the 64 IDs from H-63 to H, H included.
+     - test=workload, with no unrecoverable block, and test=ordering, with
+       parity after complete data
+   * - 4
+     - A core reset alone hits TX block 700 (k 4) after fragments 0 and 1.
+       Fragments 2 and 3 reopen it and d2 XOR d3 leaves as its P, so the peer
+       rebuilds a lost fragment 3 as d0 XOR d1 XOR d3. An RX reset in
+       mid-fragment folds beats 10 to 31 of a fragment into words 0 to 21.
+     - high
+     - After a core reset each stream input drops beats up to and including
+       the first ``tlast``. TX opens a block only on index 0 and sends other
+       fragments with rows 0.
+     - test=resets, with a core reset alone in mid-traffic in each direction
+       and a loss in a block that spans the reset
+   * - 5
+     - TX block 10 is evicted after fragments 0 and 1 (P = d0 XOR d1).
+       Fragments 2 and 3 reopen it and d2 XOR d3 leaves as index 14 again.
+       The peer keeps the first P, loses fragment 3 and rebuilds it as d2.
+     - high
+     - The TX tracker keeps the same closed-ID history. Fragments of a closed
+       block leave with rows 0, and a parity tag carries the number of
+       fragments actually coded.
+     - test=ordering, with a five-block eviction and a TX timeout followed by
+       more fragments of the same block
+   * - 6
+     - The 14-byte coefficient table takes four AXI4-Lite writes. Block 900
+       opens between the first and the second write and codes with new c0 to
+       c3 and old c4 to c13, so a Q-only rebuild at the peer is wrong. A cfg
+       reset alone in traffic mixes in the default table in the same way.
+     - high
+     - Software writes a shadow table in the cfg domain, and a commit loads
+       the core copy that no open block uses. Each context records its copy
+       at open. A cfg reset leaves the core copies as they are.
+     - test=registers, with a commit while four blocks are open, and
+       test=resets, with a cfg reset alone in mid-traffic and a Q-only
+       rebuild after it
+   * - 7
+     - About 1,600 of the 7,900 flops are input and output stage registers,
+       which only a handshake of the same cycle can enable. With enables
+       taken from registers of the previous cycle only, about 80% of the
+       flops are gated against the 90% target.
+     - medium
+     - Enables from the ports are allowed at the edge registers, one gate per
+       group of eight lanes, with about 430 ps of enable budget.
+     - gated-flop share script on the final netlist, and ICG enable slack at
+       SS (timing sign-off)
+   * - 8
+     - At 16 lanes a rebuild pass stalls ``rx_in`` for 64 cycles per lost
+       fragment, against the 32 beats of link time that the loss frees. The
+       input then falls about 24 beats behind the link per block with a
+       loss. At 32 lanes the MAC still buffers about 31 beats per pass.
+     - medium
+     - ``REBUILD_LANES`` stays at 32 unless the cell count forces it down.
+       The RX rate under loss and the MAC-side buffer are stated for the
+       chosen value.
+     - test=loss, printing rebuild_cycles_per_fragment and rebuild_lanes
+   * - 9
+     - A latency figure taken over all cycles fails a correct design under
+       back-pressure. One taken from the workload run alone misses the
+       eviction stalls, because that run never evicts.
+     - medium
+     - Latency counts only cycles in which the output is ready, and every run
+       prints it, the eviction runs included.
+     - tx_latency_cycles and rx_latency_cycles in every run, with
+       test=backpressure and test=ordering
+   * - 10
+     - The targets hold at SS and 100 C, where SLVT leaks about six times as
+       much as LVT. At 32% SLVT, leakage alone brings idle power near 14% of
+       full load against the 15% limit.
+     - medium
+     - Power and IR drop are judged at SS. SLVT is used only where a path
+       needs it, and cells with slack go back to LVT or RVT after routing.
+     - power script at SS (idle, quarter and full load from the final
+       netlist), SLVT share script
+   * - 11
+     - A zero coefficient in the committed table makes a Q-only rebuild
+       divide by zero.
+     - low
+     - The solver rejects a zero coefficient and counts the block as
+       unrecoverable.
+     - test=unrecoverable
+   * - 12
+     - If ``tx_in_tready`` rises only after the last parity beat, each parity
+       burst leaves a gap of three cycles, and a block of k 8 and h 2 takes
+       323 cycles for its 320 beats.
+     - low
+     - ``tx_in_tready`` rises three cycles before the last parity beat, so the
+       320 beats leave in 320 cycles.
+     - test=workload, tx_beats_per_cycle at least 1.0
+   * - 13
+     - A gated valid flop of a host stage keeps its value when the bus goes
+       idle, so ``host_out_valid`` stays high and repeats the last write.
+     - low
+     - The valid flop of each host stage is not gated.
+     - test=host, with gaps in the host traffic
+   * - 14
+     - The host-write bus has no ready, so a write during a core reset is
+       lost.
+     - low
+     - None in the block, because the bus cannot be stalled. The NIC must not
+       write while the core domain is in reset, and ``host_out_valid`` is low
+       then. The integration notes state the rule.
+     - test=resets, with ``host_out_valid`` low during the reset
+   * - 15
+     - Short cfg-to-core paths need about 100 ps of hold repair at FF when
+       the two clock trees have different insertion delays.
+     - low
+     - The cfg_clk tree is balanced to the core_clk tree.
+     - hold at FF (timing sign-off)
+   * - 16
+     - After a reset the history window has no origin, so the serial
+       comparison of the first block IDs is undefined.
+     - low
+     - The first block ID seen after a reset sets H.
+     - test=resets, and test=ordering with an ID wrap past 0xFFFF
+
+Findings 11 to 16 are the lesser points of the review.
+
+3. Budget recomputation
+=======================
+
+The budgets of the plan were recomputed from the requirements and found
+consistent. The outline is 220 x 176 um at 51.8%, from about 7,600 um2 of
+cells and 12,449 um2 of SRAM. Each macro pair, two macros across a 14 um
+channel, is 80.5 um wide. Two pairs leave a center column of 59 um, which
+holds the 55.4 um that the host pins need on M5, and the middle band is 82.4
+um tall. The pins of the west and east edges fit within the band on M4 and M6,
+and those of the north and south edges within the column on M5 and M7 (section
+10.4 of the specification). The read-XOR-write loop keeps 675 ps, and the port
+budgets are 570, 520, 420 and 970 ps. The only shortfall was the hold of the
+SRAM write-data pins at FF, about 15 ps without useful skew, which the early
+SRAM clock pins of the clocking plan already cover. The SRAM figures are
+estimates, because they rest on the typical-only SRAM model.
