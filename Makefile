@@ -14,8 +14,14 @@ all: place
 # Function
 # ============================================================================
 
-lint:
-	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+# The clock-gate cell gets a port-only stand-in, enough for lint
+build/lint/icg_cell.sv:
+	mkdir -p build/lint
+	printf 'module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule\n' > $@
+
+lint: build/lint/icg_cell.sv
+	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME \
+	  build/lint/icg_cell.sv \
 	  $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
 	  tb/models/fakeram7_64x256.sv --top-module iseran_fec
 

@@ -273,8 +273,11 @@ moves H forward. An ID older than ``H - 63`` is late.
 4.6 Host-write bus
 ------------------
 
-``host_out_data``, ``host_out_strb`` and ``host_out_valid`` repeat the host
-inputs exactly two ``core_clk`` cycles later. The bus has no flow control.
+``host_out_valid`` repeats ``host_in_valid`` exactly two ``core_clk`` cycles
+later, and in every cycle with ``host_out_valid`` high, ``host_out_data`` and
+``host_out_strb`` repeat the inputs of two cycles before. While
+``host_out_valid`` is low they hold their last values. The bus has no flow
+control.
 
 5. Registers
 ============
@@ -294,7 +297,7 @@ Access                                                       Response  Read data
 mapped register                                              OKAY      value
 write to a read-only register                                OKAY      (ignored)
 core-domain register (0x100 and above) while core in reset   SLVERR    0
-unmapped address                                             DECERR    0
+unmapped or unaligned address                                DECERR    0
 ===========================================================  ========  ==========
 
 5.2 Register map
@@ -348,11 +351,11 @@ Each direction has a shadow table and a committed table in the cfg domain,
 and two core copies. Software writes the shadow table, then writes 1 to the
 direction's commit bit. The commit copies the shadow table into the committed
 table in one cycle and sets the pending bit. The core domain then loads the
-committed table into the core copy that no open block uses, makes it the
-current copy and clears the pending bit. Every block uses the current copy
-of the cycle in which it opened, from open to close, so no block is ever
-coded or solved with a mix of two tables. When both copies are in use, the
-load waits until one is free.
+committed table into the core copy that is not current, makes it the current
+copy and clears the pending bit. Every block uses the current copy of the
+cycle in which it opened, from open to close, so no block is ever coded or
+solved with a mix of two tables. While an open block still uses the copy that
+is not current, the load waits until that block closes.
 
 The default coefficient of entry j is ``alpha^j`` with ``alpha = 0x02``:
 0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80, 0x1D, 0x3A, 0x74, 0xE8,
