@@ -163,7 +163,9 @@ module fec_regs #(
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (perform) begin
+    if (!cfg_rst_n) begin
+      axil_bresp <= RESP_OKAY;
+    end else if (perform) begin
       axil_bresp <= response(write_address, ~core_rst_n);
     end
   end
@@ -476,16 +478,23 @@ module fec_regs #(
     end
   end
 
+  // Also open in reset, so that the response clears before the first read
   fec_clock_gate u_r_gate (
     .clk         (cfg_clk),
-    .enable      (ar_held),
+    .enable      (ar_held | ~cfg_rst_n),
     .test_enable (scan_en),
     .gated_clk   (r_clk)
   );
 
   always_ff @(posedge r_clk) begin
-    axil_rresp <= response(read_address, ~core_rst_n);
-    if (response(read_address, ~core_rst_n) == RESP_OKAY) begin
+    if (!cfg_rst_n) begin
+      axil_rresp <= RESP_OKAY;
+    end else begin
+      axil_rresp <= response(read_address, ~core_rst_n);
+    end
+    if (!cfg_rst_n) begin
+      axil_rdata <= 32'd0;
+    end else if (response(read_address, ~core_rst_n) == RESP_OKAY) begin
       axil_rdata <= read_value;
     end else begin
       axil_rdata <= 32'd0;
