@@ -218,6 +218,9 @@ flags 27:26, within 4 cycles counted over cycles with ``rx_out_tready`` high.
 Parity fragments are consumed and never forwarded. Uncoded fragments are
 forwarded with flag 28 set and class 0.
 
+A data fragment whose index is not below the block's k, after a parity
+fragment lowered it, is classed late.
+
 An open RX block records its ID, k, h, the received data and parity
 fragments, its longest fragment in beats, the table copy and a timer. A
 parity fragment's count lowers k when it is smaller, because the sender coded
@@ -248,7 +251,9 @@ with the block ID, its index, k as count, h as rows and flags 0. With
 A rebuild pass starts only at a fragment boundary of ``rx_in``. ``rx_in_tready``
 is low from its start until its last rebuilt beat has been read from the
 banks. ``rx_in_tready`` is also low for one cycle after the last beat of a
-fragment with an odd beat count, as on TX.
+fragment with an odd beat count, as on TX, and for one cycle at a fragment
+boundary while no context is free or a context is being freed, so that the
+waiting tag can be classified before its first beat is folded.
 
 When a new block finds all four contexts open, its first beat is accepted and
 forwarded at once, ``rx_in_tready`` then stays low while the oldest block is

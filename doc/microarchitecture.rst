@@ -127,5 +127,9 @@ It then owns the RX banks: it issues one read per cycle, or one every second
 cycle at 16 lanes, alternating even and odd from beat 0, through
 ``rd_valid``, ``rd_odd`` and ``rd_addr``, and the bank arbiter passes them
 to the macros unchanged. Read data comes back on the next cycle.
-``reads_done`` pulses after the last read has been issued. The unit pauses
+``reads_done`` pulses once the data of the last read has left the bank
+outputs, one cycle after the last read at 32 lanes and two at 16, later
+under back-pressure, so that a fold after it cannot change a beat still held
+there. A ``start`` given while ``busy`` is low during a pass is queued, so the
+two passes of a double loss run without a gap. The unit pauses
 its reads while ``out_tready`` holds it back, so no beat is lost.
