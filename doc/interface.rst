@@ -167,7 +167,8 @@ that is not coded for one of the following reasons goes out with rows set to
 - its ID belongs to a closed block, is older than the history window, or is
   unknown and the index is not 0,
 - it arrived after a core reset in a block that the TX path did not see from
-  index 0.
+  index 0,
+- it carries a parity index (14 or 15), which the transport must not send.
 
 A fragment whose tag is uncoded on ``tx_in`` goes out unchanged with flag 26
 clear.
@@ -186,17 +187,18 @@ all ones. Its tag holds the block ID, index 14 or 15, the number of data
 fragments actually coded as count, h as rows, and flag 27 when the block
 closed by timeout or eviction.
 
-``tx_in_tready`` is low while parity is sent, and rises again three cycles
+``tx_in_tready`` is low while parity is sent, and rises again two cycles
 before the last parity beat, so that a waiting data fragment follows the
-parity without a gap. The sustained rate is one ``tx_out`` beat per cycle,
+parity without a gap through the three-cycle data path. The sustained rate is one ``tx_out`` beat per cycle,
 parity included, when ``tx_out_tready`` stays high.
 
-``tx_in_tready`` is also low for one cycle in the following cases:
+``tx_in_tready`` is also low in the following cases:
 
-- after the last beat of a fragment with an odd beat count, when the next
-  beat is offered,
-- at each fragment boundary while four TX blocks are open, so that the tag
-  of the waiting fragment is classified before its first beat is accepted.
+- for one cycle after the last beat of a fragment with an odd beat count,
+  when the next beat is offered,
+- for two cycles at each fragment boundary while four TX blocks are open, so
+  that the tag of the waiting fragment is registered and classified before
+  its first beat is accepted.
 
 4.3 Receive path
 ----------------

@@ -52,4 +52,112 @@ module fec_tx_path (
   input  logic [255:0] odd_rdata_q
 );
 
+  // tx_in flags are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]  in_flags;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign in_flags = in_tuser[31:26];
+
+  logic        load_beat;
+  logic        load_row_two;
+  logic        load_coef;
+  logic [7:0]  coef;
+  logic        t0_valid;
+  logic        t0_fold;
+  logic        t0_row_two;
+  logic        t0_uncoded;
+  logic        t0_written;
+  logic [1:0]  t0_slot;
+  logic [4:0]  t0_beat;
+  logic        read_go;
+  logic        read_row;
+  logic        read_last;
+  logic [1:0]  read_slot;
+  logic [4:0]  read_beat;
+  logic [31:0] read_tag;
+  logic        out_pop;
+
+  fec_tx_tracker u_tracker (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .in_tag       (in_tuser[25:0]),
+    .in_tlast     (in_tlast),
+    .in_tvalid    (in_tvalid),
+    .in_tready    (in_tready),
+    .out_pop      (out_pop),
+    .timeout      (timeout),
+    .coef_copy0   (coef_copy0),
+    .coef_copy1   (coef_copy1),
+    .coef_current (coef_current),
+    .coef_in_use  (coef_in_use),
+    .events       (events),
+    .load_beat    (load_beat),
+    .load_row_two (load_row_two),
+    .load_coef    (load_coef),
+    .coef         (coef),
+    .t0_valid     (t0_valid),
+    .t0_fold      (t0_fold),
+    .t0_row_two   (t0_row_two),
+    .t0_uncoded   (t0_uncoded),
+    .t0_written   (t0_written),
+    .t0_slot      (t0_slot),
+    .t0_beat      (t0_beat),
+    .read_go      (read_go),
+    .read_row     (read_row),
+    .read_last    (read_last),
+    .read_slot    (read_slot),
+    .read_beat    (read_beat),
+    .read_tag     (read_tag)
+  );
+
+  fec_tx_encoder u_encoder (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .in_tdata     (in_tdata),
+    .in_tkeep     (in_tkeep),
+    .in_tag       (in_tuser[25:0]),
+    .in_tlast     (in_tlast),
+    .load_beat    (load_beat),
+    .load_row_two (load_row_two),
+    .load_coef    (load_coef),
+    .coef         (coef),
+    .t0_valid     (t0_valid),
+    .t0_fold      (t0_fold),
+    .t0_row_two   (t0_row_two),
+    .t0_uncoded   (t0_uncoded),
+    .t0_written   (t0_written),
+    .t0_slot      (t0_slot),
+    .t0_beat      (t0_beat),
+    .read_go      (read_go),
+    .read_row     (read_row),
+    .read_last    (read_last),
+    .read_slot    (read_slot),
+    .read_beat    (read_beat),
+    .read_tag     (read_tag),
+    .out_tdata    (out_tdata),
+    .out_tkeep    (out_tkeep),
+    .out_tuser    (out_tuser),
+    .out_tlast    (out_tlast),
+    .out_tvalid   (out_tvalid),
+    .out_tready   (out_tready),
+    .out_pop      (out_pop),
+    .even_ce      (even_ce),
+    .even_we      (even_we),
+    .even_addr    (even_addr),
+    .even_wdata_p (even_wdata_p),
+    .even_wdata_q (even_wdata_q),
+    .even_rdata_p (even_rdata_p),
+    .even_rdata_q (even_rdata_q),
+    .odd_ce       (odd_ce),
+    .odd_we       (odd_we),
+    .odd_addr     (odd_addr),
+    .odd_wdata_p  (odd_wdata_p),
+    .odd_wdata_q  (odd_wdata_q),
+    .odd_rdata_p  (odd_rdata_p),
+    .odd_rdata_q  (odd_rdata_q)
+  );
+
 endmodule
