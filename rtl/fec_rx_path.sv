@@ -691,9 +691,10 @@ module fec_rx_path #(
 
   assign ready_next = (dropping & ~(accept & in_tlast)) | (room_next & ~odd_idle & ~precheck & ~hold_next & ~bank_stop);
 
+  // Ready from the first cycle out of reset; the port AND keeps it low in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b0;
+      ready <= 1'b1;
       hold  <= 1'b0;
     end else begin
       ready <= ready_next;

@@ -1,0 +1,2843 @@
+// ============================================================================
+// iseran_fec_tb.sv : self-checking top-level testbench of iseran_fec
+// ============================================================================
+
+module iseran_fec_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [1:0]  OKAY              = 2'b00;
+  localparam logic [1:0]  SLVERR            = 2'b10;
+  localparam logic [1:0]  DECERR            = 2'b11;
+
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CAPABILITY    = 12'h004;
+  localparam logic [11:0] REG_CONTROL       = 12'h008;
+  localparam logic [11:0] REG_STATUS        = 12'h00C;
+  localparam logic [11:0] REG_TX_TIMEOUT    = 12'h010;
+  localparam logic [11:0] REG_RX_TIMEOUT    = 12'h014;
+  localparam logic [11:0] REG_TX_SHADOW     = 12'h020;
+  localparam logic [11:0] REG_RX_SHADOW     = 12'h030;
+  localparam logic [11:0] REG_TX_COMMITTED  = 12'h040;
+  localparam logic [11:0] REG_RX_COMMITTED  = 12'h050;
+  localparam logic [11:0] REG_TX_COUNTERS   = 12'h100;
+  localparam logic [11:0] REG_RX_COUNTERS   = 12'h140;
+
+  localparam logic [31:0] ID_VALUE          = 32'h4645_4301;
+  localparam logic [31:0] CAPABILITY_FIXED  = 32'h002E_4400;
+  localparam int          DEFAULT_TIMEOUT   = 'h1000;
+
+  localparam int          TX                = 0;
+  localparam int          RX                = 1;
+
+  localparam int          TX_DATA_CODED     = 0;
+  localparam int          TX_PARITY_SENT    = 1;
+  localparam int          TX_CLOSED_FILLED  = 2;
+  localparam int          TX_CLOSED_TIMEOUT = 3;
+  localparam int          TX_CLOSED_EVICTED = 4;
+  localparam int          TX_UNCODED        = 5;
+  localparam int          TX_RESET_DROPPED  = 6;
+  localparam int          TX_COUNTERS       = 7;
+
+  localparam int          RX_DATA_FOLDED    = 0;
+  localparam int          RX_PARITY_FOLDED  = 1;
+  localparam int          RX_DUPLICATE      = 2;
+  localparam int          RX_LATE           = 3;
+  localparam int          RX_CLOSED_COMPLETE = 4;
+  localparam int          RX_CLOSED_TIMEOUT = 5;
+  localparam int          RX_CLOSED_EVICTED = 6;
+  localparam int          RX_REBUILT        = 7;
+  localparam int          RX_UNRECOVERABLE  = 8;
+  localparam int          RX_RESET_DROPPED  = 9;
+  localparam int          RX_COUNTERS       = 10;
+
+  localparam int          CLOSE_FILLED      = 0;
+  localparam int          CLOSE_TIMEOUT     = 1;
+  localparam int          CLOSE_EVICTED     = 2;
+  localparam int          CLOSE_COMPLETE    = 3;
+
+  localparam int          CLASS_NEW         = 0;
+  localparam int          CLASS_OPEN        = 1;
+  localparam int          CLASS_DUPLICATE   = 2;
+  localparam int          CLASS_LATE        = 3;
+
+  // Events this close to a block's timeout could go either way in the RTL,
+  // so the tests keep clear of them and the model reports any that occur.
+  localparam int          GUARD             = 8;
+
+  localparam longint      WATCHDOG_CYCLES   = 60000;
+  localparam longint      DRAIN_CYCLES      = 20000;
+  localparam logic [31:0] FLUSH_TAG         = 32'h0010_F1F0;
+
+  string tx_counter_name [TX_COUNTERS] = '{"TX_DATA_CODED", "TX_PARITY_SENT", "TX_CLOSED_FILLED",
+                                           "TX_CLOSED_TIMEOUT", "TX_CLOSED_EVICTED", "TX_UNCODED",
+                                           "TX_RESET_DROPPED"};
+  string rx_counter_name [RX_COUNTERS] = '{"RX_DATA_FOLDED", "RX_PARITY_FOLDED", "RX_DUPLICATE",
+                                           "RX_LATE", "RX_CLOSED_COMPLETE", "RX_CLOSED_TIMEOUT",
+                                           "RX_CLOSED_EVICTED", "RX_REBUILT", "RX_UNRECOVERABLE",
+                                           "RX_RESET_DROPPED"};
+
+  typedef logic [111:0] table_t;
+
+  typedef struct packed {
+    logic          optional;
+    logic [63:0]   mark;
+    logic          last;
+    logic [31:0]   user;
+    logic [31:0]   keep;
+    logic [255:0]  data;
+  } beat_t;
+
+  // ==========================================================================
+  // Fragments, blocks and expectations
+  // ==========================================================================
+
+  class Fragment;
+    logic [31:0]  tag;
+    int           length;
+    logic [7:0]   data [];
+
+    // A function result passed straight to a constructor arrives as zero in
+    // this simulator, so fragments are made by new_fragment() and filled here.
+    function void fill(logic [31:0] tag_value, int length_value);
+      tag = tag_value;
+      length = length_value;
+      data = new[length];
+      foreach (data[i]) data[i] = 8'($urandom);
+    endfunction
+
+    function int beats();
+      return (length + 31) / 32;
+    endfunction
+
+    function logic [31:0] keep(int beat);
+      int rest;
+      rest = length - 32 * beat;
+      if (rest >= 32) return 32'hFFFF_FFFF;
+      return (32'h1 << rest) - 32'h1;
+    endfunction
+
+    function logic [255:0] beat_data(int beat);
+      logic [255:0] value;
+      value = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (32 * beat + i < length) value[8*i +: 8] = data[32*beat + i];
+      end
+      return value;
+    endfunction
+  endclass
+
+  class SenderBlock;
+    int           id;
+    int           k;
+    int           h;
+    table_t       coefficients;
+    Fragment      fragment [16];
+  endclass
+
+  class Capture;
+    logic [31:0]  tag;
+    logic [255:0] beats [$];
+  endclass
+
+  class TxBlock;
+    int           id;
+    int           k;
+    int           h;
+    int           seq;
+    longint       open_cycle;
+    table_t       coefficients;
+    Capture       coded [$];
+  endclass
+
+  class RxBlock;
+    int           id;
+    int           k;
+    int           h;
+    int           seq;
+    int           longest;
+    longint       open_cycle;
+    table_t       coefficients;
+    logic [15:0]  received;
+    logic [255:0] s1 [32];
+    logic [255:0] s2 [32];
+
+    function new();
+      received = '0;
+      longest = 0;
+      foreach (s1[i]) begin
+        s1[i] = '0;
+        s2[i] = '0;
+      end
+    endfunction
+  endclass
+
+  class Expected;
+    int           id;
+    int           index;
+    int           group;
+    int           group_size;
+    logic [31:0]  tag;
+    logic [255:0] beats [$];
+    longint       close_cycle;
+  endclass
+
+  // Fragments that the block may send in any order among those that closed
+  // within GUARD cycles of each other
+  class ExpectedList;
+    Expected      items [$];
+
+    function Expected take(int id, int index, output string problem);
+      problem = "";
+      for (int i = 0; i < items.size(); i++) begin
+        if (items[i].id == id && items[i].index == index) begin
+          Expected found;
+          found = items[i];
+          for (int j = 0; j < i; j++) begin
+            if (items[j].id == id || items[j].close_cycle + GUARD < found.close_cycle) begin
+              problem = $sformatf("block %04h index %0d came before block %04h index %0d",
+                                  id, index, items[j].id, items[j].index);
+            end
+          end
+          items.delete(i);
+          return found;
+        end
+      end
+      problem = $sformatf("block %04h index %0d was not expected", id, index);
+      return null;
+    endfunction
+  endclass
+
+  class StreamSource;
+    Fragment      queue [$];
+    int           gaps [$];
+    Fragment      current;
+    int           beat;
+    int           pace;
+    int           valid_percent;
+    int           pace_wait;
+    bit           valid;
+    logic [255:0] data;
+    logic [31:0]  keep;
+    logic [31:0]  user;
+    bit           last;
+
+    function new();
+      beat = 0;
+      pace = 0;
+      pace_wait = 0;
+      valid_percent = 100;
+      valid = 1'b0;
+      data = '0;
+      keep = '0;
+      user = '0;
+      last = 1'b0;
+    endfunction
+
+    function void push(Fragment fragment, int gap);
+      queue.push_back(fragment);
+      gaps.push_back(gap);
+    endfunction
+
+    function bit idle();
+      return queue.size() == 0 && current == null && !valid;
+    endfunction
+
+    // Called a quarter period after each edge with the handshake of that edge
+    function void step(bit fired);
+      logic [255:0] garbage;
+      if (valid && !fired) return;
+      if (valid) begin
+        beat++;
+        if (beat == current.beats()) begin
+          current = null;
+        end
+        if (pace == 1) pace_wait = $urandom_range(4, 2);
+      end
+      valid = 1'b0;
+
+      if (current == null) begin
+        if (queue.size() == 0) return;
+        if (gaps[0] > 0) begin
+          gaps[0]--;
+          return;
+        end
+        current = queue.pop_front();
+        void'(gaps.pop_front());
+        beat = 0;
+      end
+
+      if (pace == 1 && pace_wait > 0) begin
+        pace_wait--;
+        return;
+      end
+      if (pace == 2 && $urandom_range(99) >= valid_percent) return;
+
+      // unkept bytes carry noise, which the coding must take as zero
+      for (int i = 0; i < 8; i++) garbage[32*i +: 32] = $urandom;
+      valid = 1'b1;
+      keep = current.keep(beat);
+      data = current.beat_data(beat);
+      for (int i = 0; i < 32; i++) begin
+        if (!keep[i]) data[8*i +: 8] = garbage[8*i +: 8];
+      end
+      user = current.tag;
+      last = (beat == current.beats() - 1);
+    endfunction
+  endclass
+
+  function automatic Fragment new_fragment(logic [31:0] tag, int length);
+    Fragment fragment;
+    fragment = new();
+    fragment.fill(tag, length);
+    return fragment;
+  endfunction
+
+  // ==========================================================================
+  // Ports and the design
+  // ==========================================================================
+
+  real          period_ns = 1.0;
+  logic         core_clk = 1'b0;
+  logic         cfg_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+
+  logic [255:0] tx_in_tdata = '0;
+  logic [31:0]  tx_in_tkeep = '0;
+  logic [31:0]  tx_in_tuser = '0;
+  logic         tx_in_tlast = 1'b0;
+  logic         tx_in_tvalid = 1'b0;
+  logic         tx_in_tready;
+
+  logic [255:0] tx_out_tdata;
+  logic [31:0]  tx_out_tkeep;
+  logic [31:0]  tx_out_tuser;
+  logic         tx_out_tlast;
+  logic         tx_out_tvalid;
+  logic         tx_out_tready = 1'b1;
+
+  logic [255:0] rx_in_tdata = '0;
+  logic [31:0]  rx_in_tkeep = '0;
+  logic [31:0]  rx_in_tuser = '0;
+  logic         rx_in_tlast = 1'b0;
+  logic         rx_in_tvalid = 1'b0;
+  logic         rx_in_tready;
+
+  logic [255:0] rx_out_tdata;
+  logic [31:0]  rx_out_tkeep;
+  logic [31:0]  rx_out_tuser;
+  logic         rx_out_tlast;
+  logic         rx_out_tvalid;
+  logic         rx_out_tready = 1'b1;
+
+  logic [255:0] rx_rebuild_tdata;
+  logic [31:0]  rx_rebuild_tkeep;
+  logic [31:0]  rx_rebuild_tuser;
+  logic         rx_rebuild_tlast;
+  logic         rx_rebuild_tvalid;
+  logic         rx_rebuild_tready = 1'b1;
+
+  logic [511:0] host_in_data = '0;
+  logic [63:0]  host_in_strb = '0;
+  logic         host_in_valid = 1'b0;
+  logic [511:0] host_out_data;
+  logic [63:0]  host_out_strb;
+  logic         host_out_valid;
+
+  logic [11:0]  axil_awaddr = '0;
+  logic         axil_awvalid = 1'b0;
+  logic         axil_awready;
+  logic [31:0]  axil_wdata = '0;
+  logic [3:0]   axil_wstrb = '0;
+  logic         axil_wvalid = 1'b0;
+  logic         axil_wready;
+  logic [1:0]   axil_bresp;
+  logic         axil_bvalid;
+  logic         axil_bready = 1'b0;
+  logic [11:0]  axil_araddr = '0;
+  logic         axil_arvalid = 1'b0;
+  logic         axil_arready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic         axil_rvalid;
+  logic         axil_rready = 1'b0;
+
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+
+  iseran_fec dut (.*);
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string        test_name;
+  longint       cycle = 0;
+  event         drive_event;
+  event         sample_event;
+  int           errors = 0;
+  longint       core_ready_cycle = -1;
+  longint       cfg_ready_cycle = -1;
+  bit           core_ready_late = 0;
+  bit           verbose = 0;
+  bit           prev_core_rst_n = 0;
+
+  StreamSource  tx_source = new();
+  StreamSource  rx_source = new();
+  int           ready_percent [3] = '{100, 100, 100};
+  bit           tx_in_fire = 0;
+  bit           rx_in_fire = 0;
+  bit           random_flags = 0;
+
+  // output ready counts, for latencies that skip back-pressured cycles
+  longint       ready_count [3] = '{default: '0};
+
+  // figures
+  bit           figures_enable = 0;
+  int           rebuild_lanes = -1;
+  longint       tx_latency_max = -1;
+  longint       rx_latency_max = -1;
+  int           host_latency_min = 1000;
+  int           host_latency_max = -1;
+  bit           host_used = 0;
+  real          rebuild_per_fragment_max = -1.0;
+  longint       tx_out_beats = 0;
+  longint       tx_out_first = -1;
+  longint       tx_out_last = 0;
+  longint       rx_in_beats = 0;
+  longint       rx_in_first = -1;
+  longint       rx_in_last = 0;
+
+  // tables as software and the core see them
+  table_t       table_shadow [2] = '{default: '0};
+  table_t       table_committed [2] = '{default: '0};
+  table_t       table_current [2] = '{default: '0};
+  longint       timeout_value [2] = '{default: '0};
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    if (errors == 200) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    if (verbose) $display("note cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void bench_timing(string message);
+    fail({"bench timing too close to a timeout: ", message});
+  endfunction
+
+  // ==========================================================================
+  // GF(2^8) arithmetic, polynomial 0x11D
+  // ==========================================================================
+
+  logic [7:0]   gf_exp [0:509];
+  int           gf_log [0:255];
+
+  function automatic logic [7:0] gf_mul_slow(logic [7:0] a, logic [7:0] b);
+    logic [7:0] product;
+    logic [7:0] shifted;
+    product = '0;
+    shifted = a;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i]) product ^= shifted;
+      shifted = shifted[7] ? ({shifted[6:0], 1'b0} ^ 8'h1D) : {shifted[6:0], 1'b0};
+    end
+    return product;
+  endfunction
+
+  function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
+    if (a == 8'h00 || b == 8'h00) return 8'h00;
+    return gf_exp[gf_log[a] + gf_log[b]];
+  endfunction
+
+  function automatic logic [7:0] gf_inv(logic [7:0] a);
+    if (a == 8'h00) return 8'h00;
+    return gf_exp[255 - gf_log[a]];
+  endfunction
+
+  function automatic logic [255:0] gf_scale(logic [7:0] c, logic [255:0] beat);
+    logic [255:0] result;
+    for (int i = 0; i < 32; i++) result[8*i +: 8] = gf_mul(c, beat[8*i +: 8]);
+    return result;
+  endfunction
+
+  function automatic table_t default_table();
+    table_t value;
+    for (int j = 0; j < 14; j++) value[8*j +: 8] = gf_exp[j];
+    return value;
+  endfunction
+
+  function automatic logic [7:0] coefficient(table_t value, int index);
+    return value[8*index +: 8];
+  endfunction
+
+  function automatic void gf_setup();
+    logic [7:0] x;
+    x = 8'h01;
+    for (int i = 0; i < 255; i++) begin
+      gf_exp[i] = x;
+      gf_exp[i + 255] = x;
+      gf_log[x] = i;
+      x = gf_mul_slow(x, 8'h02);
+    end
+
+    // table arithmetic against shift-and-add
+    for (int a = 0; a < 256; a++) begin
+      for (int b = 0; b < 256; b++) begin
+        if (gf_mul(8'(a), 8'(b)) != gf_mul_slow(8'(a), 8'(b))) begin
+          fail($sformatf("GF tables disagree at %02h * %02h", a, b));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Reference vectors
+  // ==========================================================================
+
+  logic [7:0]   vector_data [3][$];
+  logic [7:0]   vector_p [$];
+  logic [7:0]   vector_q [$];
+  bit           vector_loaded = 0;
+
+  function automatic int hex_digit(byte c);
+    if (c >= "0" && c <= "9") return c - "0";
+    if (c >= "a" && c <= "f") return c - "a" + 10;
+    if (c >= "A" && c <= "F") return c - "A" + 10;
+    return -1;
+  endfunction
+
+  function automatic void split_words(string line, ref string words [$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i < line.len(); i++) begin
+      byte c;
+      c = line[i];
+      if (c == " " || c == "\t" || c == "\n" || c == "\r" || c == "," || c == ":") begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = $sformatf("%s%c", word, c);
+      end
+    end
+    if (word.len() > 0) words.push_back(word);
+  endfunction
+
+  // A hex token is one byte, or an even-length run of bytes
+  function automatic bit parse_bytes(string word, ref logic [7:0] bytes [$]);
+    string text;
+    text = word;
+    if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X")) text = text.substr(2, text.len() - 1);
+    if (text.len() == 0 || (text.len() > 2 && text.len() % 2 != 0)) return 1'b0;
+    if (text.len() <= 2) begin
+      int value;
+      value = 0;
+      for (int i = 0; i < text.len(); i++) begin
+        if (hex_digit(text[i]) < 0) return 1'b0;
+        value = value * 16 + hex_digit(text[i]);
+      end
+      bytes.push_back(8'(value));
+      return 1'b1;
+    end
+    for (int i = 0; i < text.len(); i += 2) begin
+      if (hex_digit(text[i]) < 0 || hex_digit(text[i + 1]) < 0) return 1'b0;
+      bytes.push_back(8'(hex_digit(text[i]) * 16 + hex_digit(text[i + 1])));
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit comment_line(string words [$]);
+    if (words.size() == 0) return 1'b1;
+    return words[0][0] == "#" || (words[0].len() > 1 && words[0].substr(0, 1) == "//");
+  endfunction
+
+  function automatic void read_vector_file(string path, int fields, ref logic [7:0] rows [$][$]);
+    int     handle;
+    int     line_number;
+    string  line;
+    string  words [$];
+    rows.delete();
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("vector file %s is missing", path));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, handle) > 0) begin
+      logic [7:0] row [$];
+      line_number++;
+      split_words(line, words);
+      if (comment_line(words)) continue;
+      if (words.size() != fields) begin
+        fail($sformatf("%s line %0d does not parse: %s", path, line_number, line));
+        continue;
+      end
+      foreach (words[i]) begin
+        logic [7:0] bytes [$];
+        if (!parse_bytes(words[i], bytes) || bytes.size() != 1) begin
+          fail($sformatf("%s line %0d does not parse: %s", path, line_number, line));
+          break;
+        end
+        row.push_back(bytes[0]);
+      end
+      if (row.size() == fields) rows.push_back(row);
+    end
+    $fclose(handle);
+    if (rows.size() == 0) fail($sformatf("vector file %s holds no vectors", path));
+  endfunction
+
+  function automatic void check_gf_vectors();
+    logic [7:0] rows [$][$];
+    int         mismatches;
+
+    read_vector_file("tb/vectors/gf_mul.hex", 3, rows);
+    mismatches = 0;
+    foreach (rows[i]) begin
+      if (gf_mul(rows[i][0], rows[i][1]) != rows[i][2]) begin
+        mismatches++;
+        if (mismatches <= 4) fail($sformatf("gf_mul %02h * %02h gives %02h, vector says %02h",
+                                            rows[i][0], rows[i][1], gf_mul(rows[i][0], rows[i][1]), rows[i][2]));
+      end
+    end
+    $display("vectors: %0d products checked", rows.size());
+
+    read_vector_file("tb/vectors/gf_inv.hex", 2, rows);
+    mismatches = 0;
+    foreach (rows[i]) begin
+      if (gf_inv(rows[i][0]) != rows[i][1]) begin
+        mismatches++;
+        if (mismatches <= 4) fail($sformatf("gf_inv %02h gives %02h, vector says %02h",
+                                            rows[i][0], gf_inv(rows[i][0]), rows[i][1]));
+      end
+    end
+    if (rows.size() != 255) fail($sformatf("gf_inv.hex holds %0d inverses, not 255", rows.size()));
+    $display("vectors: %0d inverses checked", rows.size());
+  endfunction
+
+  // Lines "II LLL BB...": tag index, length in bytes, then the bytes
+  function automatic void check_block_vector();
+    string      path;
+    int         handle;
+    int         line_number;
+    string      line;
+    string      words [$];
+    logic [7:0] p [$];
+    logic [7:0] q [$];
+    bit         seen [16];
+
+    path = "tb/vectors/block_k3.hex";
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("vector file %s is missing", path));
+      return;
+    end
+    foreach (seen[i]) seen[i] = 1'b0;
+    line_number = 0;
+    while ($fgets(line, handle) > 0) begin
+      logic [7:0] bytes [$];
+      int         index;
+      int         length;
+      bit         good;
+      line_number++;
+      split_words(line, words);
+      if (comment_line(words)) continue;
+      good = words.size() >= 2 && $sscanf(words[0], "%h", index) == 1 && $sscanf(words[1], "%h", length) == 1;
+      for (int i = 2; i < words.size() && good; i++) good = parse_bytes(words[i], bytes);
+      if (good) good = bytes.size() == length && (index <= 2 || index == 14 || index == 15);
+      if (good) good = !seen[index];
+      if (!good) begin
+        fail($sformatf("%s line %0d does not parse: %s", path, line_number, line));
+        continue;
+      end
+      seen[index] = 1'b1;
+      if (index == 14) p = bytes;
+      else if (index == 15) q = bytes;
+      else vector_data[index] = bytes;
+    end
+    $fclose(handle);
+
+    if (!seen[0] || !seen[1] || !seen[2] || !seen[14] || !seen[15] || vector_data[0].size() != 40 ||
+        vector_data[1].size() != 64 || vector_data[2].size() != 7 || p.size() != 64 || q.size() != 64) begin
+      fail($sformatf("%s does not hold fragments of 40, 64 and 7 bytes with P and Q of 64", path));
+      return;
+    end
+
+    // parity over the padded length, default table
+    for (int i = 0; i < 64; i++) begin
+      logic [7:0] p_byte;
+      logic [7:0] q_byte;
+      p_byte = '0;
+      q_byte = '0;
+      for (int j = 0; j < 3; j++) begin
+        if (i < vector_data[j].size()) begin
+          p_byte ^= vector_data[j][i];
+          q_byte ^= gf_mul(gf_exp[j], vector_data[j][i]);
+        end
+      end
+      if ((i < p.size() ? p[i] : 8'h00) != p_byte || (i < q.size() ? q[i] : 8'h00) != q_byte) begin
+        fail($sformatf("block_k3 byte %0d: P %02h Q %02h computed, vector differs", i, p_byte, q_byte));
+        return;
+      end
+    end
+    vector_p = p;
+    vector_q = q;
+    vector_loaded = 1'b1;
+    $display("vectors: block_k3 parity checked");
+  endfunction
+
+  // ==========================================================================
+  // Tags and serial numbers
+  // ==========================================================================
+
+  function automatic logic [31:0] make_tag(int id, int index, int count, int rows);
+    logic [5:0] flags;
+    flags = random_flags ? 6'($urandom) : 6'h00;
+    return {flags, 2'(rows), 4'(count), 4'(index), 16'(id)};
+  endfunction
+
+  function automatic bit tag_coded(logic [31:0] tag);
+    int rows;
+    int count;
+    int index;
+    rows = tag[25:24];
+    count = tag[23:20];
+    index = tag[19:16];
+    if (rows < 1 || rows > 2 || count < 1 || count > 14) return 1'b0;
+    return index < count || index == 14 || (index == 15 && rows == 2);
+  endfunction
+
+  function automatic int serial_distance(int newer, int older);
+    return (newer - older) & 32'hFFFF;
+  endfunction
+
+  function automatic bit is_newer(int id, int reference);
+    int distance;
+    distance = serial_distance(id, reference);
+    return distance >= 1 && distance <= 32767;
+  endfunction
+
+  function automatic bit in_window(int id, int high);
+    return serial_distance(high, id) <= 63;
+  endfunction
+
+  function automatic logic [255:0] keep_mask(logic [31:0] keep);
+    logic [255:0] mask;
+    for (int i = 0; i < 32; i++) mask[8*i +: 8] = {8{keep[i]}};
+    return mask;
+  endfunction
+
+  // ==========================================================================
+  // TX model
+  // ==========================================================================
+
+  TxBlock       tx_blocks [$];
+  longint       tx_closed_at [int];
+  int           tx_closed_cause [int];
+  bit           tx_high_valid = 0;
+  int           tx_high = 0;
+  int           tx_seq = 0;
+  int           tx_drop = 0;
+  longint       tx_last_timeout = -1000;
+  int           tx_count [TX_COUNTERS] = '{default: '0};
+  int           tx_optional_dropped = 0;
+  beat_t        tx_expect [$];
+  ExpectedList  tx_parity = new();
+
+  bit           tx_capturing = 0;
+  Capture       tx_capture;
+  TxBlock       tx_capture_block;
+  bit           tx_capture_dropped = 0;
+  bit           tx_capture_optional = 0;
+  bit           tx_capture_uncoded = 0;
+
+  function automatic TxBlock tx_find(int id);
+    foreach (tx_blocks[i]) begin
+      if (tx_blocks[i].id == id) return tx_blocks[i];
+    end
+    return null;
+  endfunction
+
+  function automatic void tx_close(TxBlock block, int cause);
+    Expected p;
+    Expected q;
+    int      longest;
+
+    foreach (tx_blocks[i]) begin
+      if (tx_blocks[i] == block) begin
+        tx_blocks.delete(i);
+        break;
+      end
+    end
+    tx_closed_at[block.id] = cycle;
+    tx_closed_cause[block.id] = cause;
+    note($sformatf("TX block %04h closes (cause %0d) with %0d coded", block.id, cause, block.coded.size()));
+    if (cause == CLOSE_FILLED) tx_count[TX_CLOSED_FILLED]++;
+    if (cause == CLOSE_TIMEOUT) tx_count[TX_CLOSED_TIMEOUT]++;
+    if (cause == CLOSE_EVICTED) tx_count[TX_CLOSED_EVICTED]++;
+
+    longest = 0;
+    foreach (block.coded[i]) begin
+      if (block.coded[i].beats.size() > longest) longest = block.coded[i].beats.size();
+    end
+    p = new();
+    q = new();
+    for (int b = 0; b < longest; b++) begin
+      p.beats.push_back('0);
+      q.beats.push_back('0);
+    end
+    foreach (block.coded[i]) begin
+      logic [7:0] c;
+      c = coefficient(block.coefficients, int'(block.coded[i].tag[19:16]));
+      for (int b = 0; b < block.coded[i].beats.size(); b++) begin
+        p.beats[b] ^= block.coded[i].beats[b];
+        q.beats[b] ^= gf_scale(c, block.coded[i].beats[b]);
+      end
+    end
+
+    p.id = block.id;
+    p.index = 14;
+    p.close_cycle = cycle;
+    p.tag = {4'b0000, cause != CLOSE_FILLED, 1'b0, 2'(block.h), 4'(block.coded.size()), 4'd14, 16'(block.id)};
+    tx_parity.items.push_back(p);
+    tx_count[TX_PARITY_SENT]++;
+    if (block.h == 2) begin
+      q.id = block.id;
+      q.index = 15;
+      q.close_cycle = cycle;
+      q.tag = p.tag;
+      q.tag[19:16] = 4'd15;
+      tx_parity.items.push_back(q);
+      tx_count[TX_PARITY_SENT]++;
+    end
+  endfunction
+
+  function automatic void tx_tick();
+    if (timeout_value[TX] == 0) return;
+    for (int i = 0; i < tx_blocks.size(); i++) begin
+      if (cycle - tx_blocks[i].open_cycle >= timeout_value[TX]) begin
+        if (tx_capturing && tx_capture_block == tx_blocks[i]) bench_timing("TX block timed out mid-fragment");
+        tx_last_timeout = cycle;
+        tx_close(tx_blocks[i], CLOSE_TIMEOUT);
+        i--;
+      end
+    end
+  endfunction
+
+  function automatic bit tx_near_timeout(TxBlock block);
+    if (timeout_value[TX] == 0) return 1'b0;
+    return block.open_cycle + timeout_value[TX] - cycle <= GUARD;
+  endfunction
+
+  // Classification on the first beat of a data fragment
+  function automatic void tx_classify(logic [31:0] tag);
+    int     id;
+    int     index;
+    TxBlock block;
+
+    id = tag[15:0];
+    index = tag[19:16];
+    tx_capture_block = null;
+    tx_capture_uncoded = 1'b0;
+    if (!tag_coded(tag)) return;
+    if (!tx_high_valid) begin
+      tx_high = id;
+      tx_high_valid = 1'b1;
+    end
+
+    block = tx_find(id);
+    if (block != null) begin
+      if (tx_near_timeout(block)) bench_timing($sformatf("TX block %04h", id));
+      tx_capture_block = block;
+    end else if (is_newer(id, tx_high) || (in_window(id, tx_high) && !tx_closed_at.exists(id))) begin
+      if (index != 0) begin
+        tx_capture_uncoded = 1'b1;
+      end else begin
+        if (tx_blocks.size() == 4) begin
+          foreach (tx_blocks[i]) begin
+            if (tx_near_timeout(tx_blocks[i])) bench_timing($sformatf("TX eviction by %04h", id));
+          end
+          tx_close(tx_blocks[0], CLOSE_EVICTED);
+        end else if (tx_blocks.size() == 3 && cycle - tx_last_timeout <= GUARD) begin
+          bench_timing($sformatf("TX open of %04h", id));
+        end
+        block = new();
+        block.id = id;
+        block.k = tag[23:20];
+        block.h = tag[25:24];
+        block.seq = tx_seq++;
+        block.open_cycle = cycle;
+        block.coefficients = table_current[TX];
+        tx_blocks.push_back(block);
+        if (is_newer(id, tx_high)) tx_high = id;
+        tx_capture_block = block;
+      end
+    end else begin
+      if (tx_closed_at.exists(id) && tx_closed_cause[id] == CLOSE_TIMEOUT && cycle - tx_closed_at[id] <= GUARD)
+        bench_timing($sformatf("TX fragment of %04h just after its timeout", id));
+      tx_capture_uncoded = 1'b1;
+    end
+
+    note($sformatf("TX fragment %08h: %s", tag, tx_capture_block != null ? "coded" : "uncoded"));
+    if (tx_capture_block != null) begin
+      tx_capture_block.coded.push_back(tx_capture);
+      tx_count[TX_DATA_CODED]++;
+    end
+    if (tx_capture_uncoded) tx_count[TX_UNCODED]++;
+  endfunction
+
+  // With four blocks open the block may classify a waiting first beat before
+  // accepting it and send the evicted block's parity ahead of it, so the model
+  // evicts as soon as such a beat is offered.
+  function automatic void tx_offered_beat();
+    int id;
+    if (!tx_in_tvalid || tx_capturing || tx_drop != 0 || !tx_high_valid || tx_blocks.size() < 4) return;
+    if (!tag_coded(tx_in_tuser) || tx_in_tuser[19:16] != 4'd0) return;
+    id = tx_in_tuser[15:0];
+    if (tx_find(id) != null) return;
+    if (is_newer(id, tx_high) || (in_window(id, tx_high) && !tx_closed_at.exists(id))) begin
+      foreach (tx_blocks[i]) begin
+        if (tx_near_timeout(tx_blocks[i])) bench_timing($sformatf("TX eviction by %04h", id));
+      end
+      tx_close(tx_blocks[0], CLOSE_EVICTED);
+    end
+  endfunction
+
+  function automatic void tx_input_beat();
+    logic [255:0] masked;
+    beat_t        expect_beat;
+
+    if (!tx_capturing) begin
+      tx_capturing = 1'b1;
+      tx_capture = new();
+      tx_capture.tag = tx_in_tuser;
+      tx_capture_dropped = (tx_drop == 1);
+      tx_capture_optional = (tx_drop == 2);
+      tx_capture_block = null;
+      tx_capture_uncoded = 1'b0;
+      if (!tx_capture_dropped && !tx_capture_optional) tx_classify(tx_in_tuser);
+    end
+
+    masked = tx_in_tdata & keep_mask(tx_in_tkeep);
+    if (tx_capture_dropped) begin
+      tx_count[TX_RESET_DROPPED]++;
+    end else begin
+      tx_capture.beats.push_back(masked);
+      expect_beat.optional = tx_capture_optional;
+      expect_beat.mark = ready_count[0];
+      expect_beat.last = tx_in_tlast;
+      expect_beat.keep = tx_in_tkeep;
+      expect_beat.data = masked;
+      expect_beat.user = {6'b000000, tx_capture.tag[25:0]};
+      if (tx_capture_uncoded) begin
+        expect_beat.user[26] = 1'b1;
+        expect_beat.user[25:24] = 2'b00;
+      end
+      tx_expect.push_back(expect_beat);
+      if (tx_capture_block != null) begin
+        if (tx_near_timeout(tx_capture_block)) bench_timing($sformatf("TX block %04h beat", tx_capture_block.id));
+      end
+    end
+
+    if (tx_in_tlast) begin
+      tx_capturing = 1'b0;
+      if (tx_drop != 0) tx_drop = 0;
+      if (tx_capture_block != null) begin
+        if (int'(tx_capture.tag[19:16]) == tx_capture_block.k - 1) tx_close(tx_capture_block, CLOSE_FILLED);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // RX model
+  // ==========================================================================
+
+  RxBlock       rx_blocks [$];
+  longint       rx_closed_at [int];
+  int           rx_closed_cause [int];
+  bit           rx_high_valid = 0;
+  int           rx_high = 0;
+  int           rx_seq = 0;
+  int           rx_drop = 0;
+  int           rx_group = 0;
+  longint       rx_last_timeout = -1000;
+  int           rx_count [RX_COUNTERS] = '{default: '0};
+  int           rx_optional_dropped = 0;
+  beat_t        rx_expect [$];
+  ExpectedList  rx_rebuild = new();
+  SenderBlock   rx_sender [int];
+
+  bit           rx_capturing = 0;
+  RxBlock       rx_capture_block;
+  logic [31:0]  rx_capture_tag = '0;
+  int           rx_capture_beat = 0;
+  int           rx_capture_class = 0;
+  bit           rx_capture_dropped = 0;
+  bit           rx_capture_optional = 0;
+  bit           rx_capture_passthrough = 0;
+  bit           rx_capture_parity = 0;
+
+  function automatic RxBlock rx_find(int id);
+    foreach (rx_blocks[i]) begin
+      if (rx_blocks[i].id == id) return rx_blocks[i];
+    end
+    return null;
+  endfunction
+
+  function automatic bit rx_near_timeout(RxBlock block);
+    if (timeout_value[RX] == 0) return 1'b0;
+    return block.open_cycle + timeout_value[RX] - cycle <= GUARD;
+  endfunction
+
+  function automatic void rx_decode(RxBlock block);
+    int         missing [$];
+    logic [7:0] a [2];
+    logic [7:0] b [2];
+    bit         recoverable;
+
+    for (int j = 0; j < block.k; j++) begin
+      if (!block.received[j]) missing.push_back(j);
+    end
+    if (missing.size() == 0) return;
+
+    recoverable = 1'b0;
+    if (missing.size() == 1) begin
+      logic [7:0] cx;
+      cx = coefficient(block.coefficients, missing[0]);
+      if (block.received[14]) begin
+        a[0] = 8'h01;
+        b[0] = 8'h00;
+        recoverable = 1'b1;
+      end else if (block.received[15] && cx != 8'h00) begin
+        a[0] = 8'h00;
+        b[0] = gf_inv(cx);
+        recoverable = 1'b1;
+      end
+    end else if (missing.size() == 2) begin
+      logic [7:0] cx;
+      logic [7:0] cy;
+      cx = coefficient(block.coefficients, missing[0]);
+      cy = coefficient(block.coefficients, missing[1]);
+      if (block.received[14] && block.received[15] && cx != 8'h00 && cy != 8'h00 && cx != cy) begin
+        b[0] = gf_inv(cx ^ cy);
+        b[1] = b[0];
+        a[0] = gf_mul(cy, b[0]);
+        a[1] = 8'h01 ^ a[0];
+        recoverable = 1'b1;
+      end
+    end
+
+    if (!recoverable) begin
+      rx_count[RX_UNRECOVERABLE]++;
+      return;
+    end
+
+    rx_group++;
+    foreach (missing[m]) begin
+      Expected rebuilt;
+      rebuilt = new();
+      rebuilt.id = block.id;
+      rebuilt.index = missing[m];
+      rebuilt.group = rx_group;
+      rebuilt.group_size = missing.size();
+      rebuilt.close_cycle = cycle;
+      rebuilt.tag = {6'b000000, 2'(block.h), 4'(block.k), 4'(missing[m]), 16'(block.id)};
+      for (int beat = 0; beat < block.longest; beat++)
+        rebuilt.beats.push_back(gf_scale(a[m], block.s1[beat]) ^ gf_scale(b[m], block.s2[beat]));
+      rx_rebuild.items.push_back(rebuilt);
+      rx_count[RX_REBUILT]++;
+
+      // the solution must give back what was sent
+      if (rx_sender.exists(block.id)) begin
+        Fragment original;
+        original = rx_sender[block.id].fragment[missing[m]];
+        for (int beat = 0; beat < block.longest; beat++) begin
+          if (original.beat_data(beat) != rebuilt.beats[beat]) begin
+            fail($sformatf("bench model: block %04h index %0d solves to other bytes than were sent",
+                           block.id, missing[m]));
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void rx_close(RxBlock block, int cause);
+    foreach (rx_blocks[i]) begin
+      if (rx_blocks[i] == block) begin
+        rx_blocks.delete(i);
+        break;
+      end
+    end
+    rx_closed_at[block.id] = cycle;
+    rx_closed_cause[block.id] = cause;
+    note($sformatf("RX block %04h closes (cause %0d), received %04h of k %0d", block.id, cause, block.received, block.k));
+    if (cause == CLOSE_COMPLETE) rx_count[RX_CLOSED_COMPLETE]++;
+    if (cause == CLOSE_TIMEOUT) rx_count[RX_CLOSED_TIMEOUT]++;
+    if (cause == CLOSE_EVICTED) rx_count[RX_CLOSED_EVICTED]++;
+    if (cause != CLOSE_COMPLETE) rx_decode(block);
+  endfunction
+
+  function automatic void rx_tick();
+    if (timeout_value[RX] == 0) return;
+    for (int i = 0; i < rx_blocks.size(); i++) begin
+      if (cycle - rx_blocks[i].open_cycle >= timeout_value[RX]) begin
+        if (rx_capturing && rx_capture_block == rx_blocks[i]) bench_timing("RX block timed out mid-fragment");
+        rx_last_timeout = cycle;
+        rx_close(rx_blocks[i], CLOSE_TIMEOUT);
+        i--;
+      end
+    end
+  endfunction
+
+  function automatic void rx_classify(logic [31:0] tag);
+    int     id;
+    int     index;
+    RxBlock block;
+
+    id = tag[15:0];
+    index = tag[19:16];
+    rx_capture_block = null;
+    rx_capture_class = CLASS_NEW;
+    rx_capture_passthrough = !tag_coded(tag);
+    rx_capture_parity = !rx_capture_passthrough && index >= 14;
+    if (rx_capture_passthrough) return;
+    if (!rx_high_valid) begin
+      rx_high = id;
+      rx_high_valid = 1'b1;
+    end
+
+    block = rx_find(id);
+    if (block != null) begin
+      if (rx_near_timeout(block)) bench_timing($sformatf("RX block %04h", id));
+      if (block.received[index]) begin
+        rx_capture_class = CLASS_DUPLICATE;
+        rx_count[RX_DUPLICATE]++;
+        return;
+      end
+      rx_capture_class = CLASS_OPEN;
+    end else if (is_newer(id, rx_high) || (in_window(id, rx_high) && !rx_closed_at.exists(id))) begin
+      rx_capture_class = CLASS_NEW;
+      if (rx_blocks.size() == 4) begin
+        foreach (rx_blocks[i]) begin
+          if (rx_near_timeout(rx_blocks[i])) bench_timing($sformatf("RX eviction by %04h", id));
+        end
+        rx_close(rx_blocks[0], CLOSE_EVICTED);
+      end else if (rx_blocks.size() == 3 && cycle - rx_last_timeout <= GUARD) begin
+        bench_timing($sformatf("RX open of %04h", id));
+      end
+      block = new();
+      block.id = id;
+      block.k = tag[23:20];
+      block.h = tag[25:24];
+      block.seq = rx_seq++;
+      block.open_cycle = cycle;
+      block.coefficients = table_current[RX];
+      rx_blocks.push_back(block);
+      if (is_newer(id, rx_high)) rx_high = id;
+    end else begin
+      if (rx_closed_at.exists(id) && rx_closed_cause[id] == CLOSE_TIMEOUT && cycle - rx_closed_at[id] <= GUARD)
+        bench_timing($sformatf("RX fragment of %04h just after its timeout", id));
+      rx_capture_class = CLASS_LATE;
+      rx_count[RX_LATE]++;
+      return;
+    end
+
+    block.received[index] = 1'b1;
+    if (rx_capture_parity) begin
+      rx_count[RX_PARITY_FOLDED]++;
+      if (int'(tag[23:20]) < block.k) block.k = tag[23:20];
+    end else begin
+      rx_count[RX_DATA_FOLDED]++;
+    end
+    rx_capture_block = block;
+  endfunction
+
+  function automatic void rx_input_beat();
+    logic [255:0] masked;
+    beat_t        expect_beat;
+
+    if (figures_enable) begin
+      if (rx_in_first < 0) rx_in_first = cycle;
+      rx_in_last = cycle;
+      rx_in_beats++;
+    end
+    if (!rx_capturing) begin
+      rx_capturing = 1'b1;
+      rx_capture_tag = rx_in_tuser;
+      rx_capture_beat = 0;
+      rx_capture_dropped = (rx_drop == 1);
+      rx_capture_optional = (rx_drop == 2);
+      rx_capture_block = null;
+      rx_capture_class = CLASS_NEW;
+      rx_capture_passthrough = 1'b0;
+      rx_capture_parity = 1'b0;
+      if (rx_capture_optional) rx_capture_passthrough = 1'b1;
+      if (!rx_capture_dropped && !rx_capture_optional) rx_classify(rx_in_tuser);
+      note($sformatf("RX fragment %08h: class %0d%s%s", rx_in_tuser, rx_capture_class,
+                     rx_capture_dropped ? " dropped" : "", rx_capture_passthrough ? " passthrough" : ""));
+    end
+
+    masked = rx_in_tdata & keep_mask(rx_in_tkeep);
+    if (rx_capture_dropped) begin
+      rx_count[RX_RESET_DROPPED]++;
+    end else begin
+      if (!rx_capture_parity) begin
+        expect_beat.optional = rx_capture_optional;
+        expect_beat.mark = ready_count[1];
+        expect_beat.last = rx_in_tlast;
+        expect_beat.keep = rx_in_tkeep;
+        expect_beat.data = masked;
+        expect_beat.user = {3'b000, rx_capture_passthrough, 2'(rx_capture_class), rx_capture_tag[25:0]};
+        rx_expect.push_back(expect_beat);
+      end
+      if (rx_capture_block != null) begin
+        int index;
+        index = rx_capture_tag[19:16];
+        if (rx_near_timeout(rx_capture_block)) bench_timing($sformatf("RX block %04h beat", rx_capture_block.id));
+        if (rx_capture_beat < 32) begin
+          if (index == 14) begin
+            rx_capture_block.s1[rx_capture_beat] ^= masked;
+          end else if (index == 15) begin
+            rx_capture_block.s2[rx_capture_beat] ^= masked;
+          end else begin
+            rx_capture_block.s1[rx_capture_beat] ^= masked;
+            rx_capture_block.s2[rx_capture_beat] ^= gf_scale(coefficient(rx_capture_block.coefficients, index), masked);
+          end
+          if (rx_capture_beat + 1 > rx_capture_block.longest) rx_capture_block.longest = rx_capture_beat + 1;
+        end
+      end
+    end
+    rx_capture_beat++;
+
+    if (rx_in_tlast) begin
+      rx_capturing = 1'b0;
+      if (rx_drop != 0) rx_drop = 0;
+      if (rx_capture_block != null) begin
+        bit complete;
+        complete = 1'b1;
+        for (int j = 0; j < rx_capture_block.k; j++) begin
+          if (!rx_capture_block.received[j]) complete = 1'b0;
+        end
+        if (complete) rx_close(rx_capture_block, CLOSE_COMPLETE);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Resets as the model sees them
+  // ==========================================================================
+
+  bit           out_busy [3] = '{default: '0};
+  int           out_beat [3] = '{default: '0};
+  logic [31:0]  out_user [3] = '{default: '0};
+
+  function automatic void model_core_reset(bit power_up);
+    tx_blocks.delete();
+    tx_closed_at.delete();
+    tx_closed_cause.delete();
+    tx_high_valid = 1'b0;
+    tx_capturing = 1'b0;
+    tx_drop = power_up ? 2 : 1;
+    tx_expect.delete();
+    tx_parity.items.delete();
+    foreach (tx_count[i]) tx_count[i] = 0;
+    tx_optional_dropped = 0;
+
+    rx_blocks.delete();
+    rx_closed_at.delete();
+    rx_closed_cause.delete();
+    rx_high_valid = 1'b0;
+    rx_capturing = 1'b0;
+    rx_drop = power_up ? 2 : 1;
+    rx_expect.delete();
+    rx_rebuild.items.delete();
+    foreach (rx_count[i]) rx_count[i] = 0;
+    rx_optional_dropped = 0;
+
+    table_current[TX] = table_committed[TX];
+    table_current[RX] = table_committed[RX];
+    foreach (out_busy[i]) out_busy[i] = 1'b0;
+  endfunction
+
+  function automatic void model_cfg_reset();
+    foreach (table_shadow[i]) begin
+      table_shadow[i] = default_table();
+      table_committed[i] = default_table();
+      timeout_value[i] = DEFAULT_TIMEOUT;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Output checks
+  // ==========================================================================
+
+  bit           out_prev_valid [3] = '{default: '0};
+  bit           out_prev_ready [3] = '{default: '0};
+  logic [255:0] out_prev_data [3] = '{default: '0};
+  logic [31:0]  out_prev_keep [3] = '{default: '0};
+  logic [31:0]  out_prev_user [3] = '{default: '0};
+  logic         out_prev_last [3] = '{default: '0};
+  string        out_name [3] = '{"tx_out", "rx_out", "rx_rebuild"};
+
+  function automatic void check_protocol(int s, logic valid, logic ready, logic [255:0] data,
+                                         logic [31:0] keep, logic [31:0] user, logic last);
+    bit settled;
+    settled = core_rst_n && prev_core_rst_n;
+    if (settled && out_prev_valid[s] && !out_prev_ready[s]) begin
+      if (valid !== 1'b1) fail($sformatf("%s dropped tvalid before its beat was accepted", out_name[s]));
+      else if (data !== out_prev_data[s] || keep !== out_prev_keep[s] || user !== out_prev_user[s] || last !== out_prev_last[s])
+        fail($sformatf("%s changed its beat before it was accepted", out_name[s]));
+    end
+    if (valid === 1'b1) begin
+      bit contiguous;
+      contiguous = 1'b1;
+      for (int i = 1; i < 32; i++) begin
+        if (keep[i] && !keep[i - 1]) contiguous = 1'b0;
+      end
+      if ($isunknown({keep, user, last})) fail($sformatf("%s beat has unknown control bits", out_name[s]));
+      else if (!last && keep !== 32'hFFFF_FFFF) fail($sformatf("%s tkeep %08h on a beat before the last", out_name[s], keep));
+      else if (keep[0] !== 1'b1 || !contiguous) fail($sformatf("%s tkeep %08h is not contiguous from bit 0", out_name[s], keep));
+    end
+    out_prev_valid[s] = (valid === 1'b1);
+    out_prev_ready[s] = ready;
+    out_prev_data[s] = data;
+    out_prev_keep[s] = keep;
+    out_prev_user[s] = user;
+    out_prev_last[s] = last;
+  endfunction
+
+  // Fragment framing of the three outputs, true on a first beat
+  function automatic bit frame_beat(int s, logic [31:0] user, logic last);
+    bit first;
+    first = !out_busy[s];
+    if (first) begin
+      out_busy[s] = 1'b1;
+      out_beat[s] = 0;
+      out_user[s] = user;
+    end else if (user !== out_user[s]) begin
+      fail($sformatf("%s tuser changed inside a fragment: %08h then %08h", out_name[s], out_user[s], user));
+    end
+    out_beat[s]++;
+    if (out_beat[s] > 32) fail($sformatf("%s fragment longer than 32 beats", out_name[s]));
+    if (last) out_busy[s] = 1'b0;
+    return first;
+  endfunction
+
+  function automatic bit beat_matches(beat_t expected, logic [255:0] data, logic [31:0] keep,
+                                      logic [31:0] user, logic last);
+    return expected.keep == keep && expected.user == user && expected.last == last &&
+           expected.data == (data & keep_mask(keep));
+  endfunction
+
+  function automatic void compare_data_beat(int s, ref beat_t queue [$], ref int optional_dropped,
+                                            logic [255:0] data, logic [31:0] keep, logic [31:0] user,
+                                            logic last, ref longint latency_max);
+    beat_t expected;
+    while (queue.size() > 0 && queue[0].optional && !beat_matches(queue[0], data, keep, user, last)) begin
+      void'(queue.pop_front());
+      optional_dropped++;
+    end
+    if (queue.size() == 0) begin
+      fail($sformatf("%s sent a data beat that was never accepted: tuser %08h", out_name[s], user));
+      return;
+    end
+    expected = queue.pop_front();
+    if (!beat_matches(expected, data, keep, user, last)) begin
+      if (expected.user != user)
+        fail($sformatf("%s tuser %08h, expected %08h", out_name[s], user, expected.user));
+      else if (expected.keep != keep || expected.last != last)
+        fail($sformatf("%s tkeep %08h tlast %0d, expected %08h %0d (tuser %08h)", out_name[s], keep, last,
+                       expected.keep, expected.last, user));
+      else
+        fail($sformatf("%s data differs (tuser %08h): %064h, expected %064h", out_name[s], user,
+                       data & keep_mask(keep), expected.data));
+    end
+    if (!expected.optional && longint'(ready_count[s] - expected.mark) > latency_max)
+      latency_max = ready_count[s] - expected.mark;
+  endfunction
+
+  Expected      tx_out_parity;
+  bit           tx_out_is_parity = 0;
+  Expected      rebuild_current;
+  longint       rebuild_group_start [int];
+  int           rebuild_group_done [int];
+
+  function automatic void check_fragment_beat(int s, Expected expected, logic [255:0] data,
+                                              logic [31:0] keep, logic [31:0] user, logic last);
+    int beat;
+    beat = out_beat[s] - 1;
+    if (expected == null) return;
+    if (beat >= expected.beats.size()) begin
+      fail($sformatf("%s block %04h index %0d longer than %0d beats", out_name[s], expected.id,
+                     expected.index, expected.beats.size()));
+      return;
+    end
+    if (user !== expected.tag)
+      fail($sformatf("%s tuser %08h, expected %08h", out_name[s], user, expected.tag));
+    if (keep !== 32'hFFFF_FFFF)
+      fail($sformatf("%s block %04h index %0d tkeep %08h, expected all ones", out_name[s], expected.id,
+                     expected.index, keep));
+    if (last !== (beat == expected.beats.size() - 1))
+      fail($sformatf("%s block %04h index %0d tlast on beat %0d of %0d", out_name[s], expected.id,
+                     expected.index, beat, expected.beats.size()));
+    if (data !== expected.beats[beat])
+      fail($sformatf("%s block %04h index %0d beat %0d: %064h, expected %064h", out_name[s], expected.id,
+                     expected.index, beat, data, expected.beats[beat]));
+  endfunction
+
+  function automatic void tx_output_beat();
+    bit first;
+    if (figures_enable) begin
+      if (tx_out_first < 0) tx_out_first = cycle;
+      tx_out_last = cycle;
+      tx_out_beats++;
+    end
+    first = frame_beat(0, tx_out_tuser, tx_out_tlast);
+    if (first) begin
+      tx_out_is_parity = tx_out_tuser[19:16] >= 4'd14 && tx_out_tuser[25:24] != 2'b00;
+      tx_out_parity = null;
+      if (tx_out_is_parity) begin
+        string problem;
+        tx_out_parity = tx_parity.take(int'(tx_out_tuser[15:0]), int'(tx_out_tuser[19:16]), problem);
+        if (problem != "") fail({"tx_out parity: ", problem});
+      end
+    end
+    if (tx_out_is_parity) check_fragment_beat(0, tx_out_parity, tx_out_tdata, tx_out_tkeep, tx_out_tuser, tx_out_tlast);
+    else compare_data_beat(0, tx_expect, tx_optional_dropped, tx_out_tdata, tx_out_tkeep, tx_out_tuser,
+                           tx_out_tlast, tx_latency_max);
+  endfunction
+
+  function automatic void rebuild_output_beat();
+    bit first;
+    first = frame_beat(2, rx_rebuild_tuser, rx_rebuild_tlast);
+    if (first) begin
+      string problem;
+      rebuild_current = rx_rebuild.take(int'(rx_rebuild_tuser[15:0]), int'(rx_rebuild_tuser[19:16]), problem);
+      if (problem != "") fail({"rx_rebuild: ", problem});
+      if (rebuild_current != null) begin
+        if (!rebuild_group_start.exists(rebuild_current.group)) rebuild_group_start[rebuild_current.group] = ready_count[2];
+      end
+    end
+    check_fragment_beat(2, rebuild_current, rx_rebuild_tdata, rx_rebuild_tkeep, rx_rebuild_tuser, rx_rebuild_tlast);
+
+    // cycles from the first to the last rebuilt beat of a block
+    if (rx_rebuild_tlast && rebuild_current != null) begin
+      int group;
+      group = rebuild_current.group;
+      rebuild_group_done[group] = rebuild_group_done.exists(group) ? rebuild_group_done[group] + 1 : 1;
+      if (rebuild_group_done[group] == rebuild_current.group_size) begin
+        real per_fragment;
+        per_fragment = real'(ready_count[2] - rebuild_group_start[group] + 1) / real'(rebuild_current.group_size);
+        if (per_fragment > rebuild_per_fragment_max) rebuild_per_fragment_max = per_fragment;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Host-write bus
+  // ==========================================================================
+
+  bit           host_enable = 0;
+  int           host_percent = 100;
+  int           host_quiet = 0;
+  bit           host_history_valid [8] = '{default: '0};
+  logic [511:0] host_history_data [8] = '{default: '0};
+  logic [63:0]  host_history_strb [8] = '{default: '0};
+
+  function automatic void host_drive();
+    if (host_quiet > 0) host_quiet--;
+    host_in_valid = 1'b0;
+    if (!host_enable || !core_rst_n || host_quiet > 0) return;
+    if ($urandom_range(99) >= host_percent) return;
+    host_in_valid = 1'b1;
+    for (int i = 0; i < 16; i++) host_in_data[32*i +: 32] = $urandom;
+    host_in_strb = {$urandom, $urandom};
+  endfunction
+
+  function automatic void host_check();
+    int now;
+    int past;
+    now = int'(cycle % 8);
+    past = int'((cycle + 6) % 8);
+    if (!core_rst_n) begin
+      if (host_out_valid !== 1'b0) fail("host_out_valid high during a core reset");
+    end else if (host_out_valid !== host_history_valid[past]) begin
+      fail($sformatf("host_out_valid %b, host_in_valid two cycles before was %b", host_out_valid,
+                     host_history_valid[past]));
+    end else if (host_out_valid && (host_out_data !== host_history_data[past] || host_out_strb !== host_history_strb[past])) begin
+      fail("host_out data or strobes differ from host_in two cycles before");
+    end
+
+    if (core_rst_n && host_out_valid === 1'b1) begin
+      for (int delay = 1; delay < 8; delay++) begin
+        int slot;
+        slot = int'((cycle + 8 - delay) % 8);
+        if (host_history_valid[slot] && host_history_data[slot] === host_out_data && host_history_strb[slot] === host_out_strb) begin
+          if (delay < host_latency_min) host_latency_min = delay;
+          if (delay > host_latency_max) host_latency_max = delay;
+          break;
+        end
+      end
+    end
+
+    host_history_valid[now] = host_in_valid;
+    host_history_data[now] = host_in_data;
+    host_history_strb[now] = host_in_strb;
+  endfunction
+
+  // ==========================================================================
+  // AXI4-Lite monitor
+  // ==========================================================================
+
+  bit           axil_write_pending = 0;
+  bit           axil_read_pending = 0;
+  int           axil_ready_percent = 100;
+  bit           axil_prev_bvalid = 0;
+  bit           axil_prev_bready = 0;
+  logic [1:0]   axil_prev_bresp = '0;
+  bit           axil_prev_rvalid = 0;
+  bit           axil_prev_rready = 0;
+  logic [1:0]   axil_prev_rresp = '0;
+  logic [31:0]  axil_prev_rdata = '0;
+
+  function automatic void axil_monitor();
+    if (!cfg_rst_n) begin
+      if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0)
+        fail("AXI4-Lite ready high during a cfg reset");
+      if (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0)
+        fail("AXI4-Lite response during a cfg reset");
+      axil_prev_bvalid = 1'b0;
+      axil_prev_rvalid = 1'b0;
+      return;
+    end
+    if (axil_bvalid === 1'b1 && !axil_write_pending) fail("AXI4-Lite write response without a write");
+    if (axil_rvalid === 1'b1 && !axil_read_pending) fail("AXI4-Lite read response without a read");
+    if (axil_prev_bvalid && !axil_prev_bready && (axil_bvalid !== 1'b1 || axil_bresp !== axil_prev_bresp))
+      fail("AXI4-Lite write response changed before it was accepted");
+    if (axil_prev_rvalid && !axil_prev_rready &&
+        (axil_rvalid !== 1'b1 || axil_rresp !== axil_prev_rresp || axil_rdata !== axil_prev_rdata))
+      fail("AXI4-Lite read response changed before it was accepted");
+    axil_prev_bvalid = (axil_bvalid === 1'b1);
+    axil_prev_bready = axil_bready;
+    axil_prev_bresp = axil_bresp;
+    axil_prev_rvalid = (axil_rvalid === 1'b1);
+    axil_prev_rready = axil_rready;
+    axil_prev_rresp = axil_rresp;
+    axil_prev_rdata = axil_rdata;
+  endfunction
+
+  // ==========================================================================
+  // Cycle loop
+  // ==========================================================================
+
+  function automatic void drive_cycle();
+    tx_source.step(tx_in_fire);
+    tx_in_tvalid = tx_source.valid;
+    tx_in_tdata = tx_source.data;
+    tx_in_tkeep = tx_source.keep;
+    tx_in_tuser = tx_source.user;
+    tx_in_tlast = tx_source.last;
+
+    rx_source.step(rx_in_fire);
+    rx_in_tvalid = rx_source.valid;
+    rx_in_tdata = rx_source.data;
+    rx_in_tkeep = rx_source.keep;
+    rx_in_tuser = rx_source.user;
+    rx_in_tlast = rx_source.last;
+
+    tx_out_tready = $urandom_range(99) < ready_percent[0];
+    rx_out_tready = $urandom_range(99) < ready_percent[1];
+    rx_rebuild_tready = $urandom_range(99) < ready_percent[2];
+    host_drive();
+  endfunction
+
+  function automatic void sample_cycle();
+    tx_in_fire = tx_in_tvalid && tx_in_tready === 1'b1;
+    rx_in_fire = rx_in_tvalid && rx_in_tready === 1'b1;
+
+    if (!core_rst_n) begin
+      if (tx_in_tready !== 1'b0 || rx_in_tready !== 1'b0) fail("stream tready high during a core reset");
+      if (tx_out_tvalid !== 1'b0 || rx_out_tvalid !== 1'b0 || rx_rebuild_tvalid !== 1'b0)
+        fail("stream tvalid high during a core reset");
+      tx_in_fire = 1'b0;
+      rx_in_fire = 1'b0;
+    end
+
+    if (tx_out_tready) ready_count[0]++;
+    if (rx_out_tready) ready_count[1]++;
+    if (rx_rebuild_tready) ready_count[2]++;
+
+    if (cycle == core_ready_cycle && (tx_in_tready !== 1'b1 || rx_in_tready !== 1'b1)) begin
+      fail($sformatf("stream tready %b %b in the first cycle after the core reset ends", tx_in_tready, rx_in_tready));
+      core_ready_late = 1'b1;
+    end else if (core_ready_late && core_rst_n && tx_in_tready === 1'b1 && rx_in_tready === 1'b1) begin
+      $display("stream tready both high %0d cycles after the first cycle", cycle - core_ready_cycle);
+      core_ready_late = 1'b0;
+    end
+    if (cycle == cfg_ready_cycle && (axil_awready !== 1'b1 || axil_wready !== 1'b1 || axil_arready !== 1'b1))
+      fail($sformatf("AXI4-Lite ready %b%b%b in the first cycle after the cfg reset ends", axil_awready,
+                     axil_wready, axil_arready));
+
+    if (core_rst_n) begin
+      tx_tick();
+      rx_tick();
+    end
+    if (core_rst_n) tx_offered_beat();
+    if (tx_in_fire) tx_input_beat();
+    if (rx_in_fire) rx_input_beat();
+
+    check_protocol(0, tx_out_tvalid, tx_out_tready, tx_out_tdata, tx_out_tkeep, tx_out_tuser, tx_out_tlast);
+    check_protocol(1, rx_out_tvalid, rx_out_tready, rx_out_tdata, rx_out_tkeep, rx_out_tuser, rx_out_tlast);
+    check_protocol(2, rx_rebuild_tvalid, rx_rebuild_tready, rx_rebuild_tdata, rx_rebuild_tkeep,
+                   rx_rebuild_tuser, rx_rebuild_tlast);
+    if (core_rst_n) begin
+      if (tx_out_tvalid === 1'b1 && tx_out_tready) tx_output_beat();
+      if (rx_out_tvalid === 1'b1 && rx_out_tready) begin
+        void'(frame_beat(1, rx_out_tuser, rx_out_tlast));
+        compare_data_beat(1, rx_expect, rx_optional_dropped, rx_out_tdata, rx_out_tkeep, rx_out_tuser,
+                          rx_out_tlast, rx_latency_max);
+      end
+      if (rx_rebuild_tvalid === 1'b1 && rx_rebuild_tready) rebuild_output_beat();
+    end
+
+    host_check();
+    if (cfg_clk === 1'b0) axil_monitor();
+    prev_core_rst_n = core_rst_n;
+  endfunction
+
+  initial begin
+    bit phase;
+    phase = 1'b0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      phase = !phase;
+      cfg_clk = phase;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+      #(period_ns * 0.25);
+      drive_cycle();
+      -> drive_event;
+      #(period_ns * 0.6);
+      sample_cycle();
+      -> sample_event;
+    end
+  end
+
+  initial begin
+    real period;
+    period = 1.0;
+    void'($value$plusargs("period_ns=%f", period));
+    #(period * WATCHDOG_CYCLES);
+    $display("BENCH FAIL %s: watchdog after %0d cycles", test_name, cycle);
+    $finish;
+  end
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(drive_event);
+  endtask
+
+  task automatic wait_cfg_drive();
+    do @(drive_event); while (cfg_clk !== 1'b1);
+  endtask
+
+  task automatic wait_cfg_sample();
+    do @(sample_event); while (cfg_clk !== 1'b0);
+  endtask
+
+  // order 0 sends address and data together, 1 address first, 2 data first
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                            output logic [1:0] response, input int order = 0, input bit immediate = 1'b0);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    int delay;
+    int waited;
+
+    address_done = 1'b0;
+    data_done = 1'b0;
+    response_done = 1'b0;
+    delay = (order == 0) ? 0 : 3;
+    waited = 0;
+    response = 2'bxx;
+    if (!immediate) wait_cfg_drive();
+    if (order != 2) begin
+      axil_awaddr = address;
+      axil_awvalid = 1'b1;
+    end
+    if (order != 1) begin
+      axil_wdata = value;
+      axil_wstrb = strobe;
+      axil_wvalid = 1'b1;
+    end
+
+    while (!response_done) begin
+      wait_cfg_sample();
+      if (axil_awvalid && axil_awready === 1'b1) address_done = 1'b1;
+      if (axil_wvalid && axil_wready === 1'b1) data_done = 1'b1;
+      if (axil_bvalid === 1'b1 && axil_bready) begin
+        response = axil_bresp;
+        response_done = 1'b1;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("AXI4-Lite write to %03h never completed", address));
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_bready = 1'b0;
+        axil_write_pending = 1'b0;
+        return;
+      end
+
+      wait_cfg_drive();
+      if (address_done) axil_awvalid = 1'b0;
+      if (data_done) axil_wvalid = 1'b0;
+      if (delay > 0) begin
+        delay--;
+      end else begin
+        if (!address_done && !axil_awvalid) begin
+          axil_awaddr = address;
+          axil_awvalid = 1'b1;
+        end
+        if (!data_done && !axil_wvalid) begin
+          axil_wdata = value;
+          axil_wstrb = strobe;
+          axil_wvalid = 1'b1;
+        end
+      end
+      axil_write_pending = address_done && data_done && !response_done;
+      axil_bready = axil_write_pending && $urandom_range(99) < axil_ready_percent;
+    end
+    axil_bready = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] value, output logic [1:0] response,
+                           input bit immediate = 1'b0);
+    bit address_done;
+    bit response_done;
+    int waited;
+
+    address_done = 1'b0;
+    response_done = 1'b0;
+    waited = 0;
+    value = 'x;
+    response = 2'bxx;
+    if (!immediate) wait_cfg_drive();
+    axil_araddr = address;
+    axil_arvalid = 1'b1;
+
+    while (!response_done) begin
+      wait_cfg_sample();
+      if (axil_arvalid && axil_arready === 1'b1) address_done = 1'b1;
+      if (axil_rvalid === 1'b1 && axil_rready) begin
+        value = axil_rdata;
+        response = axil_rresp;
+        response_done = 1'b1;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("AXI4-Lite read of %03h never completed", address));
+        axil_arvalid = 1'b0;
+        axil_rready = 1'b0;
+        axil_read_pending = 1'b0;
+        return;
+      end
+
+      wait_cfg_drive();
+      if (address_done) axil_arvalid = 1'b0;
+      axil_read_pending = address_done && !response_done;
+      axil_rready = axil_read_pending && $urandom_range(99) < axil_ready_percent;
+    end
+    axil_rready = 1'b0;
+  endtask
+
+  task automatic check_read(logic [11:0] address, logic [31:0] expected, logic [1:0] expected_response = OKAY,
+                            input bit immediate = 1'b0);
+    logic [31:0] value;
+    logic [1:0]  response;
+    axil_read(address, value, response, immediate);
+    if (response !== expected_response)
+      fail($sformatf("read of %03h gave response %0d, expected %0d", address, response, expected_response));
+    else if (value !== expected)
+      fail($sformatf("read of %03h gave %08h, expected %08h", address, value, expected));
+  endtask
+
+  task automatic check_write(logic [11:0] address, logic [31:0] value, logic [3:0] strobe = 4'hF,
+                             logic [1:0] expected_response = OKAY, int order = 0, bit immediate = 1'b0);
+    logic [1:0] response;
+    axil_write(address, value, strobe, response, order, immediate);
+    if (response !== expected_response)
+      fail($sformatf("write of %08h to %03h gave response %0d, expected %0d", value, address, response,
+                     expected_response));
+  endtask
+
+  task automatic read_value(logic [11:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    axil_read(address, value, response);
+    if (response !== OKAY) fail($sformatf("read of %03h gave response %0d", address, response));
+  endtask
+
+  // ==========================================================================
+  // Configuration helpers
+  // ==========================================================================
+
+  task automatic set_timeout(int direction, int value);
+    check_write(direction == TX ? REG_TX_TIMEOUT : REG_RX_TIMEOUT, 32'(value));
+    timeout_value[direction] = value;
+  endtask
+
+  task automatic write_table(int direction, table_t value);
+    logic [11:0] base;
+    base = direction == TX ? REG_TX_SHADOW : REG_RX_SHADOW;
+    for (int w = 0; w < 4; w++) check_write(base + 12'(4 * w), w == 3 ? {16'h0000, value[96 +: 16]} : value[32*w +: 32]);
+    table_shadow[direction] = value;
+  endtask
+
+  task automatic check_table(logic [11:0] base, table_t value);
+    for (int w = 0; w < 4; w++) check_read(base + 12'(4 * w), w == 3 ? {16'h0000, value[96 +: 16]} : value[32*w +: 32]);
+  endtask
+
+  // Blocks opened before the pending bit is seen clear use the old table, so
+  // the tests open no block between the commit and that read.
+  task automatic wait_commit(int direction);
+    logic [31:0] status;
+    for (int poll = 0; poll < 100; poll++) begin
+      read_value(REG_STATUS, status);
+      if (!status[direction]) begin
+        table_current[direction] = table_committed[direction];
+        return;
+      end
+    end
+    fail($sformatf("%s commit still pending after 100 reads of STATUS", direction == TX ? "TX" : "RX"));
+  endtask
+
+  task automatic commit(int direction, bit wait_done = 1'b1);
+    check_write(REG_CONTROL, direction == TX ? 32'h1 : 32'h2);
+    table_committed[direction] = table_shadow[direction];
+    if (wait_done) wait_commit(direction);
+  endtask
+
+  task automatic load_table(int direction, table_t value);
+    write_table(direction, value);
+    commit(direction);
+  endtask
+
+  function automatic table_t random_table();
+    table_t value;
+    for (int j = 0; j < 14; j++) begin
+      // distinct and nonzero, so every loss pattern stays solvable
+      bit unique_value;
+      do begin
+        value[8*j +: 8] = 8'($urandom_range(255, 1));
+        unique_value = 1'b1;
+        for (int i = 0; i < j; i++) begin
+          if (value[8*i +: 8] == value[8*j +: 8]) unique_value = 1'b0;
+        end
+      end while (!unique_value);
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Traffic helpers
+  // ==========================================================================
+
+  function automatic void tx_send(int id, int index, int count, int rows, int length, int gap = 0);
+    Fragment fragment;
+    fragment = new_fragment(make_tag(id, index, count, rows), length);
+    tx_source.push(fragment, gap);
+  endfunction
+
+  function automatic void tx_block(int id, int k, int h, int lengths [$], int gap = 0);
+    for (int j = 0; j < k; j++) tx_send(id, j, k, h, lengths[j % lengths.size()], j == 0 ? gap : 0);
+  endfunction
+
+  // The sender's side of an RX block, with P and Q over its first coded fragments
+  function automatic SenderBlock make_block(int id, int k, int h, int lengths [$], table_t coefficients,
+                                            int coded = 0);
+    SenderBlock block;
+    int         longest;
+    int         count;
+
+    block = new();
+    block.id = id;
+    block.k = k;
+    block.h = h;
+    block.coefficients = coefficients;
+    count = coded == 0 ? k : coded;
+    longest = 0;
+    for (int j = 0; j < k; j++) begin
+      block.fragment[j] = new_fragment(make_tag(id, j, k, h), lengths[j % lengths.size()]);
+      if (j < count && block.fragment[j].beats() > longest) longest = block.fragment[j].beats();
+    end
+    block.fragment[14] = new_fragment(make_tag(id, 14, count, h), 32 * longest);
+    block.fragment[15] = new_fragment(make_tag(id, 15, count, h), 32 * longest);
+    for (int i = 0; i < 32 * longest; i++) begin
+      block.fragment[14].data[i] = 8'h00;
+      block.fragment[15].data[i] = 8'h00;
+    end
+    for (int j = 0; j < count; j++) begin
+      for (int i = 0; i < block.fragment[j].length; i++) begin
+        block.fragment[14].data[i] ^= block.fragment[j].data[i];
+        block.fragment[15].data[i] ^= gf_mul(coefficient(coefficients, j), block.fragment[j].data[i]);
+      end
+    end
+    rx_sender[id] = block;
+    return block;
+  endfunction
+
+  function automatic void rx_send(SenderBlock block, int index, int gap = 0);
+    rx_source.push(block.fragment[index], gap);
+  endfunction
+
+  // Data in index order with P after the first half and Q before the last
+  function automatic void rx_send_block(SenderBlock block, logic [15:0] lost = '0);
+    for (int j = 0; j < block.k; j++) begin
+      if (j == block.k / 2 && !lost[14]) rx_send(block, 14);
+      if (j == block.k - 1 && block.h == 2 && !lost[15]) rx_send(block, 15);
+      if (!lost[j]) rx_send(block, j);
+    end
+  endfunction
+
+  function automatic bit source_at(StreamSource source, int id, int index, int beat);
+    if (source.current == null) return 1'b0;
+    return source.current.tag[15:0] == 16'(id) && source.current.tag[19:16] == 4'(index) && source.beat >= beat;
+  endfunction
+
+  task automatic wait_sources();
+    int waited;
+    waited = 0;
+    while (!tx_source.idle() || !rx_source.idle()) begin
+      @(sample_event);
+      waited++;
+      if (waited > DRAIN_CYCLES) begin
+        fail("stream inputs did not take all fragments");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_tx_source();
+    int waited;
+    waited = 0;
+    while (!tx_source.idle()) begin
+      @(sample_event);
+      waited++;
+      if (waited > DRAIN_CYCLES) begin
+        fail("tx_in did not take all fragments");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_rx_closed();
+    int waited;
+    waited = 0;
+    while (!rx_source.idle() || rx_blocks.size() > 0) begin
+      @(sample_event);
+      waited++;
+      if (waited > DRAIN_CYCLES) begin
+        fail("RX blocks did not close");
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit outputs_pending();
+    int required;
+    required = 0;
+    foreach (tx_expect[i]) if (!tx_expect[i].optional) required++;
+    foreach (rx_expect[i]) if (!rx_expect[i].optional) required++;
+    return required > 0 || tx_parity.items.size() > 0 || rx_rebuild.items.size() > 0 ||
+           out_busy[0] || out_busy[1] || out_busy[2];
+  endfunction
+
+  task automatic drain();
+    int waited;
+    waited = 0;
+    while (!tx_source.idle() || !rx_source.idle() || tx_blocks.size() > 0 || rx_blocks.size() > 0 ||
+           outputs_pending()) begin
+      @(sample_event);
+      waited++;
+      if (waited > DRAIN_CYCLES) begin
+        fail($sformatf("traffic did not drain: %0d tx_out beats, %0d TX parity, %0d rx_out beats, %0d rebuilt fragments, %0d TX and %0d RX blocks open",
+                       tx_expect.size(), tx_parity.items.size(), rx_expect.size(), rx_rebuild.items.size(),
+                       tx_blocks.size(), rx_blocks.size()));
+        return;
+      end
+    end
+    wait_cycles(40);
+
+    // a power-up flush that never came out was dropped
+    while (tx_expect.size() > 0 && tx_expect[0].optional) begin
+      void'(tx_expect.pop_front());
+      tx_optional_dropped++;
+    end
+    while (rx_expect.size() > 0 && rx_expect[0].optional) begin
+      void'(rx_expect.pop_front());
+      rx_optional_dropped++;
+    end
+  endtask
+
+  task automatic check_counters();
+    for (int i = 0; i < TX_COUNTERS; i++) begin
+      logic [31:0] value;
+      int expected;
+      expected = tx_count[i] + (i == TX_RESET_DROPPED ? tx_optional_dropped : 0);
+      read_value(REG_TX_COUNTERS + 12'(4 * i), value);
+      if (value !== 32'(expected)) fail($sformatf("%s reads %0d, expected %0d", tx_counter_name[i], value, expected));
+    end
+    for (int i = 0; i < RX_COUNTERS; i++) begin
+      logic [31:0] value;
+      int expected;
+      expected = rx_count[i] + (i == RX_RESET_DROPPED ? rx_optional_dropped : 0);
+      read_value(REG_RX_COUNTERS + 12'(4 * i), value);
+      if (value !== 32'(expected)) fail($sformatf("%s reads %0d, expected %0d", rx_counter_name[i], value, expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Releases land just after a cfg_clk edge. The synchronizer then releases on
+  // the second core_clk edge, whose cycle has the readies high, and the next
+  // cfg_clk edge starts a register access in that cycle.
+  task automatic core_reset_assert();
+    wait_cfg_drive();
+    core_rst_n = 1'b0;
+    model_core_reset(1'b0);
+  endtask
+
+  task automatic core_reset_release();
+    wait_cfg_drive();
+    core_rst_n = 1'b1;
+    core_ready_cycle = cycle + 2;
+    host_quiet = 6;
+  endtask
+
+  task automatic cfg_reset_release();
+    wait_cfg_drive();
+    cfg_rst_n = 1'b1;
+    cfg_ready_cycle = cycle + 5;
+  endtask
+
+  task automatic start_run();
+    Fragment flush;
+    logic [31:0] capability;
+
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    model_cfg_reset();
+    model_core_reset(1'b1);
+    wait_cycles(8);
+    wait_cfg_drive();
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    core_ready_cycle = cycle + 2;
+    cfg_ready_cycle = cycle + 5;
+
+    // one-beat flush, since inputs may drop up to the first tlast
+    flush = new_fragment(FLUSH_TAG, 32);
+    tx_source.push(flush, 2);
+    flush = new_fragment(FLUSH_TAG, 32);
+    rx_source.push(flush, 2);
+    wait_sources();
+    wait_cycles(12);
+
+    check_read(REG_ID, ID_VALUE);
+    read_value(REG_CAPABILITY, capability);
+    if ((capability & 32'hFFFF_FF00) !== CAPABILITY_FIXED)
+      fail($sformatf("CAPABILITY %08h, expected %08h in bits 31:8", capability, CAPABILITY_FIXED));
+    rebuild_lanes = capability[7:0];
+  endtask
+
+  task automatic finish_run();
+    drain();
+    check_counters();
+
+    $display("reset-dropped beats from the power-up flush: tx %0d, rx %0d", tx_optional_dropped, rx_optional_dropped);
+    $display("FIGURE rebuild_lanes %0d", rebuild_lanes);
+    if (tx_latency_max >= 0) $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+    if (rx_latency_max >= 0) $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+    if (host_used && host_latency_max >= 0)
+      $display("FIGURE host_latency_cycles %0d", host_latency_min < 2 ? host_latency_min : host_latency_max);
+    if (rebuild_per_fragment_max >= 0.0) $display("FIGURE rebuild_cycles_per_fragment %0.3f", rebuild_per_fragment_max);
+    if (test_name == "workload") begin
+      real tx_rate;
+      real rx_rate;
+      tx_rate = tx_out_first < 0 ? 0.0 : real'(tx_out_beats) / real'(tx_out_last - tx_out_first + 1);
+      rx_rate = rx_in_first < 0 ? 0.0 : real'(rx_in_beats) / real'(rx_in_last - rx_in_first + 1);
+      $display("tx_out %0d beats in cycles %0d to %0d, rx_in %0d beats in cycles %0d to %0d", tx_out_beats, tx_out_first, tx_out_last, rx_in_beats, rx_in_first, rx_in_last);
+      $display("FIGURE tx_beats_per_cycle %0.3f", tx_rate);
+      $display("FIGURE rx_beats_per_cycle %0.3f", rx_rate);
+    end
+
+    if (errors == 0) begin
+      $display("%s: %0d cycles", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    figures_enable = 1'b1;
+    for (int b = 0; b < 12; b++) tx_block(16'h0100 + b, 8, 2, '{1024});
+    for (int b = 0; b < 12; b++) rx_send_block(make_block(16'h0200 + b, 8, 2, '{1024}, table_current[RX]));
+    wait_sources();
+    drain();
+    figures_enable = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Test: idle
+  // ==========================================================================
+
+  task automatic test_idle();
+    set_timeout(TX, 'h400);
+    set_timeout(RX, 'h400);
+    load_table(TX, random_table());
+    load_table(RX, random_table());
+    wait_cycles(4000);
+    check_read(REG_ID, ID_VALUE);
+  endtask
+
+  // ==========================================================================
+  // Test: quarter
+  // ==========================================================================
+
+  task automatic test_quarter();
+    tx_source.pace = 1;
+    rx_source.pace = 1;
+    for (int b = 0; b < 4; b++) tx_block(16'h0300 + b, 6, 1, '{1024});
+    for (int b = 0; b < 4; b++) rx_send_block(make_block(16'h0400 + b, 6, 1, '{1024}, table_current[RX]));
+    wait_sources();
+  endtask
+
+  // ==========================================================================
+  // Test: loss
+  // ==========================================================================
+
+  task automatic test_loss();
+    SenderBlock block;
+    host_used = 1'b1;
+    host_enable = 1'b1;
+    host_percent = 50;
+    set_timeout(RX, 500);
+    load_table(RX, random_table());
+
+    // one data fragment lost with P, then with only Q
+    block = make_block(16'h0500, 6, 2, '{512}, table_current[RX]);
+    rx_send_block(block, 16'h0004);
+    block = make_block(16'h0501, 6, 2, '{512}, table_current[RX]);
+    rx_send_block(block, 16'h4010);
+    wait_rx_closed();
+
+    // two lost with P and Q, and a row-one block
+    block = make_block(16'h0502, 6, 2, '{512}, table_current[RX]);
+    rx_send_block(block, 16'h000A);
+    block = make_block(16'h0503, 5, 1, '{512}, table_current[RX]);
+    rx_send_block(block, 16'h0001);
+    wait_rx_closed();
+
+    // the longest fragment lost, and the last index lost with Q
+    block = make_block(16'h0504, 6, 2, '{1024, 300, 150, 1024, 77, 500}, table_current[RX]);
+    rx_send_block(block, 16'h0009);
+    block = make_block(16'h0505, 8, 2, '{256}, table_current[RX]);
+    rx_send_block(block, 16'h8080);
+    wait_rx_closed();
+  endtask
+
+  // ==========================================================================
+  // Test: unrecoverable
+  // ==========================================================================
+
+  task automatic test_unrecoverable();
+    table_t     broken;
+    SenderBlock block;
+    host_used = 1'b1;
+    host_enable = 1'b1;
+    host_percent = 50;
+    set_timeout(RX, 400);
+
+    // entry 2 zero, entries 4 and 5 equal
+    broken = default_table();
+    broken[8*2 +: 8] = 8'h00;
+    broken[8*5 +: 8] = broken[8*4 +: 8];
+    load_table(RX, broken);
+    check_table(REG_RX_COMMITTED, broken);
+
+    // three lost, two lost with only P, zero coefficient with only Q
+    block = make_block(16'h0600, 6, 2, '{256}, broken);
+    rx_send_block(block, 16'h0007);
+    block = make_block(16'h0601, 6, 2, '{256}, broken);
+    rx_send_block(block, 16'h800A);
+    block = make_block(16'h0602, 6, 2, '{256}, broken);
+    rx_send_block(block, 16'h4004);
+    wait_rx_closed();
+
+    // repeated coefficient, zero coefficient in a pair, no parity at all
+    block = make_block(16'h0603, 6, 2, '{256}, broken);
+    rx_send_block(block, 16'h0030);
+    block = make_block(16'h0604, 6, 2, '{256}, broken);
+    rx_send_block(block, 16'h000C);
+    block = make_block(16'h0605, 6, 2, '{256}, broken);
+    rx_send_block(block, 16'hC002);
+    wait_rx_closed();
+
+    // solvable ones with the same table
+    block = make_block(16'h0606, 6, 2, '{256}, broken);
+    rx_send_block(block, 16'h8004);
+    block = make_block(16'h0607, 6, 2, '{256}, broken);
+    rx_send_block(block, 16'h4008);
+    block = make_block(16'h0608, 6, 2, '{256}, broken);
+    rx_send_block(block, 16'h000A);
+    wait_rx_closed();
+    check_read(REG_RX_COUNTERS + 4 * RX_UNRECOVERABLE, 32'd6);
+  endtask
+
+  // ==========================================================================
+  // Test: ordering
+  // ==========================================================================
+
+  task automatic test_ordering();
+    SenderBlock block;
+    SenderBlock group [5];
+    int         order [$];
+    int         tx_id;
+    int         rx_id;
+
+    host_used = 1'b1;
+    host_enable = 1'b1;
+    host_percent = 50;
+    random_flags = 1'b1;
+    set_timeout(TX, 600);
+    set_timeout(RX, 400);
+    load_table(RX, random_table());
+    load_table(TX, random_table());
+
+    // TX: five interleaved blocks, IDs wrapping past 0xFFFF
+    tx_id = 16'hFFFD;
+    for (int j = 0; j < 2; j++) begin
+      for (int b = 0; b < 4; b++) tx_send((tx_id + b) & 16'hFFFF, j, 4, 2, 256);
+    end
+    tx_send((tx_id + 4) & 16'hFFFF, 0, 4, 2, 256);
+    for (int j = 2; j < 4; j++) tx_send(tx_id, j, 4, 2, 256);
+    for (int b = 1; b < 5; b++) begin
+      for (int j = (b == 4) ? 1 : 2; j < 4; j++) tx_send((tx_id + b) & 16'hFFFF, j, 4, 2, 256);
+    end
+
+    // TX: a row-one block, an unknown block from index 1, an uncoded tag
+    tx_id = (tx_id + 5) & 16'hFFFF;
+    tx_block(tx_id, 3, 1, '{100, 300, 64});
+    tx_send((tx_id + 1) & 16'hFFFF, 1, 3, 2, 200);
+    tx_send((tx_id + 2) & 16'hFFFF, 0, 3, 0, 200);
+
+    // TX: a block opened out of order inside the window
+    tx_block((tx_id + 4) & 16'hFFFF, 2, 2, '{128});
+    tx_block((tx_id + 3) & 16'hFFFF, 2, 2, '{128});
+
+    // TX: timeout, then the rest of the block goes out uncoded
+    tx_id = (tx_id + 5) & 16'hFFFF;
+    tx_send(tx_id, 0, 4, 2, 200);
+    tx_send(tx_id, 1, 4, 2, 200);
+    tx_send(tx_id, 2, 4, 2, 200, 700);
+    tx_send(tx_id, 3, 4, 2, 200);
+
+    // TX: older than the window
+    tx_send((tx_id - 70) & 16'hFFFF, 0, 2, 2, 64);
+
+    // RX: sprayed arrival with duplicates
+    rx_id = 16'hFFF0;
+    block = make_block(rx_id, 6, 2, '{256}, table_current[RX]);
+    order = '{0, 1, 2, 3, 4, 5, 14, 15};
+    order.shuffle();
+    foreach (order[i]) rx_send(block, order[i]);
+
+    block = make_block(rx_id + 1, 4, 2, '{256, 100, 256, 20}, table_current[RX]);
+    order = '{0, 1, 1, 14, 14, 2, 0, 3, 2, 15};
+    foreach (order[i]) rx_send(block, order[i]);
+    wait_rx_closed();
+
+    // RX: three interleaved blocks, the middle one losing index 1
+    for (int b = 0; b < 3; b++) group[b] = make_block(rx_id + 2 + b, 4, 2, '{192}, table_current[RX]);
+    order = '{0, 1, 2, 3, 14, 15};
+    foreach (order[i]) begin
+      for (int b = 0; b < 3; b++) begin
+        if (!(b == 1 && order[i] == 1)) rx_send(group[b], order[i]);
+      end
+    end
+    wait_rx_closed();
+
+    // RX: a newer block first, then one inside the window never opened
+    block = make_block(rx_id + 6, 3, 2, '{128}, table_current[RX]);
+    rx_send_block(block);
+    block = make_block(rx_id + 5, 3, 2, '{128}, table_current[RX]);
+    rx_send_block(block);
+
+    // RX: a loss closed by a full tracker, across the ID wrap
+    for (int b = 0; b < 5; b++) group[b] = make_block((rx_id + 12 + b) & 16'hFFFF, 4, 2, '{160}, table_current[RX]);
+    rx_send(group[0], 0);
+    rx_send(group[0], 2);
+    rx_send(group[0], 3);
+    rx_send(group[0], 14);
+    for (int b = 1; b < 5; b++) rx_send(group[b], 0);
+    for (int b = 1; b < 5; b++) begin
+      for (int j = 1; j < 4; j++) rx_send(group[b], j);
+    end
+    wait_rx_closed();
+
+    // RX: late fragments after the wrap, and parity that lowers k
+    rx_send(group[0], 1);
+    block = make_block((rx_id + 12 - 70) & 16'hFFFF, 2, 2, '{64}, table_current[RX]);
+    rx_send(block, 0);
+    block = make_block((rx_id + 18) & 16'hFFFF, 6, 2, '{96}, table_current[RX], 3);
+    rx_send(block, 0);
+    rx_send(block, 2);
+    rx_send(block, 14);
+    block = make_block((rx_id + 19) & 16'hFFFF, 3, 0, '{50}, table_current[RX]);
+    rx_send(block, 0);
+    wait_rx_closed();
+    wait_tx_source();
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  task automatic test_resets();
+    SenderBlock  block;
+    table_t      tx_table;
+    table_t      rx_table;
+    logic [31:0] status_before;
+    logic [31:0] status;
+    int          waited;
+
+    host_used = 1'b1;
+    host_enable = 1'b1;
+    host_percent = 60;
+    set_timeout(TX, 600);
+    set_timeout(RX, 600);
+    tx_table = random_table();
+    rx_table = random_table();
+    load_table(TX, tx_table);
+    load_table(RX, rx_table);
+
+    // core reset inside TX fragment 2 and RX fragment 1
+    tx_block(16'h0700, 4, 2, '{512});
+    tx_block(16'h0701, 4, 2, '{512});
+    rx_send(make_block(16'h07F0, 1, 0, '{512}, rx_table), 0);
+    block = make_block(16'h0500, 3, 2, '{512}, rx_table);
+    for (int j = 0; j < 3; j++) rx_send(block, j);
+    rx_send(block, 14);
+    rx_send(block, 15);
+    block = make_block(16'h0501, 4, 2, '{512}, rx_table);
+    rx_send_block(block, 16'h0004);
+    waited = 0;
+    while (!source_at(rx_source, 16'h0500, 1, 6)) begin
+      @(drive_event);
+      waited++;
+      if (waited > 2000) begin
+        fail("RX traffic never reached the reset point");
+        break;
+      end
+    end
+    core_reset_assert();
+    wait_cycles(4);
+    read_value(REG_STATUS, status);
+    if (status[2] !== 1'b1) fail($sformatf("STATUS %08h during a core reset", status));
+    check_read(REG_TX_COUNTERS + 4 * TX_CLOSED_FILLED, 32'h0, SLVERR);
+    check_write(REG_RX_COUNTERS, 32'h0, 4'hF, SLVERR);
+    check_read(REG_TX_TIMEOUT, 32'd600);
+    core_reset_release();
+    check_read(REG_TX_COUNTERS + 4 * TX_CLOSED_FILLED, 32'h0);
+    check_read(REG_STATUS, 32'h0000_0000);
+    check_read(REG_RX_TIMEOUT, 32'd600);
+    check_table(REG_TX_COMMITTED, tx_table);
+    check_table(REG_RX_SHADOW, rx_table);
+    wait_rx_closed();
+    wait_tx_source();
+
+    // core reset while tx_in is idle drops the whole next fragment
+    block = make_block(16'h0510, 6, 2, '{256}, rx_table);
+    rx_send_block(block, 16'h0010);
+    waited = 0;
+    while (!source_at(rx_source, 16'h0510, 2, 3)) begin
+      @(drive_event);
+      waited++;
+      if (waited > 2000) begin
+        fail("RX traffic never reached the second reset point");
+        break;
+      end
+    end
+    core_reset_assert();
+    wait_cycles(6);
+    core_reset_release();
+    check_read(REG_RX_COUNTERS + 4 * RX_CLOSED_TIMEOUT, 32'h0);
+    tx_block(16'h0711, 4, 2, '{256});
+    tx_block(16'h0712, 3, 2, '{256, 64, 1});
+    wait_rx_closed();
+    wait_tx_source();
+
+    // cfg reset in mid-traffic, with a write in progress
+    read_value(REG_STATUS, status_before);
+    tx_block(16'h0720, 4, 2, '{512});
+    block = make_block(16'h0520, 4, 2, '{512}, rx_table);
+    rx_send_block(block);
+    wait_cycles(40);
+    wait_cfg_drive();
+    axil_awaddr = REG_TX_TIMEOUT;
+    axil_awvalid = 1'b1;
+    wait_cfg_drive();
+    cfg_rst_n = 1'b0;
+    axil_awvalid = 1'b0;
+    model_cfg_reset();
+    wait_cycles(10);
+    cfg_reset_release();
+    check_write(REG_RX_TIMEOUT, 32'd600, 4'hF, OKAY, 0, 1'b1);
+    timeout_value[RX] = 600;
+    check_read(REG_TX_TIMEOUT, 32'(DEFAULT_TIMEOUT));
+    check_read(REG_RX_TIMEOUT, 32'd600);
+    check_table(REG_TX_SHADOW, default_table());
+    check_table(REG_RX_COMMITTED, default_table());
+    read_value(REG_STATUS, status);
+    if (status[5:4] !== status_before[5:4]) fail($sformatf("STATUS %08h after a cfg reset, %08h before", status, status_before));
+
+    // the core copies still hold the old tables
+    block = make_block(16'h0530, 4, 2, '{400}, rx_table);
+    rx_send_block(block, 16'h4002);
+    tx_block(16'h0730, 3, 2, '{300});
+    wait_rx_closed();
+    wait_tx_source();
+    drain();
+
+    // and the next commit replaces them
+    commit(TX);
+    tx_block(16'h0731, 3, 2, '{300});
+    wait_tx_source();
+  endtask
+
+  // ==========================================================================
+  // Test: registers
+  // ==========================================================================
+
+  task automatic test_registers();
+    logic [11:0] unmapped [$];
+    table_t      first_table;
+    table_t      second_table;
+    SenderBlock  blocks [5];
+    logic [31:0] status;
+    logic [31:0] value;
+
+    host_used = 1'b1;
+    host_enable = 1'b1;
+    host_percent = 70;
+
+    // reset values
+    check_read(REG_ID, ID_VALUE);
+    check_read(REG_CONTROL, 32'h0);
+    check_read(REG_STATUS, 32'h0);
+    check_read(REG_TX_TIMEOUT, 32'(DEFAULT_TIMEOUT));
+    check_read(REG_RX_TIMEOUT, 32'(DEFAULT_TIMEOUT));
+    check_table(REG_TX_SHADOW, default_table());
+    check_table(REG_RX_SHADOW, default_table());
+    check_table(REG_TX_COMMITTED, default_table());
+    check_table(REG_RX_COMMITTED, default_table());
+    check_read(REG_RX_SHADOW + 12, 32'h0000_87CD);
+
+    // unmapped addresses
+    unmapped = '{12'h018, 12'h01C, 12'h060, 12'h07C, 12'h0FC, 12'h11C, 12'h13C, 12'h168, 12'h200, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      check_read(unmapped[i], 32'h0, DECERR);
+      check_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, DECERR);
+    end
+
+    // read-only registers ignore writes
+    check_write(REG_ID, 32'h0, 4'hF, OKAY);
+    check_read(REG_ID, ID_VALUE);
+    check_write(REG_CAPABILITY, 32'h0, 4'hF, OKAY);
+    check_read(REG_CAPABILITY, CAPABILITY_FIXED | 32'(rebuild_lanes));
+    check_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
+    check_read(REG_STATUS, 32'h0);
+    check_write(REG_TX_COMMITTED + 4, 32'h0, 4'hF, OKAY);
+    check_table(REG_TX_COMMITTED, default_table());
+    check_write(REG_RX_COUNTERS + 4 * RX_LATE, 32'h1234, 4'hF, OKAY);
+    check_write(REG_CONTROL, 32'h0);
+    check_read(REG_CONTROL, 32'h0);
+
+    // strobes and channel order
+    check_write(REG_TX_TIMEOUT, 32'h0000_1234);
+    check_read(REG_TX_TIMEOUT, 32'h0000_1234);
+    check_write(REG_TX_TIMEOUT, 32'h0000_5678, 4'b0010);
+    check_read(REG_TX_TIMEOUT, 32'h0000_5634);
+    check_write(REG_RX_TIMEOUT, 32'h0000_00AB, 4'b0001, OKAY, 1);
+    check_read(REG_RX_TIMEOUT, 32'h0000_10AB);
+    check_write(REG_RX_TIMEOUT, 32'h0000_2200, 4'b0010, OKAY, 2);
+    check_read(REG_RX_TIMEOUT, 32'h0000_22AB);
+    check_write(REG_TX_SHADOW + 4, 32'hA1B2_C3D4, 4'b0101);
+    check_read(REG_TX_SHADOW + 4, 32'h80B2_20D4);
+    check_write(REG_TX_SHADOW + 4, 32'hA1B2_C3D4, 4'b1010);
+    check_read(REG_TX_SHADOW + 4, 32'hA1B2_C3D4);
+    check_write(REG_RX_SHADOW + 12, 32'hFFFF_FFFF);
+    check_read(REG_RX_SHADOW + 12, 32'h0000_FFFF);
+    check_write(REG_RX_SHADOW + 12, 32'h0000_87CD);
+    check_write(REG_TX_SHADOW + 4, 32'h8040_2010);
+
+    // a read and a write of one register in the same cycle
+    begin
+      int          order_seen;
+      logic [31:0] read_data;
+      bit          address_done;
+      bit          data_done;
+      bit          read_done;
+      longint      write_cycle;
+      longint      read_cycle;
+      int          waited;
+
+      address_done = 1'b0;
+      data_done = 1'b0;
+      read_done = 1'b0;
+      write_cycle = -1;
+      read_cycle = -1;
+      waited = 0;
+      wait_cfg_drive();
+      axil_awaddr = REG_TX_TIMEOUT;
+      axil_awvalid = 1'b1;
+      axil_wdata = 32'h0000_0777;
+      axil_wstrb = 4'hF;
+      axil_wvalid = 1'b1;
+      axil_araddr = REG_TX_TIMEOUT;
+      axil_arvalid = 1'b1;
+      while (!(address_done && data_done && read_done) && waited < 50) begin
+        wait_cfg_sample();
+        if (axil_awvalid && axil_awready === 1'b1) address_done = 1'b1;
+        if (axil_wvalid && axil_wready === 1'b1) data_done = 1'b1;
+        if (axil_arvalid && axil_arready === 1'b1) begin
+          read_done = 1'b1;
+          read_cycle = cycle;
+        end
+        if (address_done && data_done && write_cycle < 0) write_cycle = cycle;
+        waited++;
+        wait_cfg_drive();
+        if (address_done) axil_awvalid = 1'b0;
+        if (data_done) axil_wvalid = 1'b0;
+        if (read_done) axil_arvalid = 1'b0;
+        axil_write_pending = address_done && data_done;
+        axil_read_pending = read_done;
+      end
+      axil_bready = 1'b1;
+      axil_rready = 1'b1;
+      waited = 0;
+      order_seen = 0;
+      while (order_seen != 3 && waited < 50) begin
+        wait_cfg_sample();
+        if (axil_bvalid === 1'b1) begin
+          if (axil_bresp !== OKAY) fail("same-cycle write got an error response");
+          order_seen |= 1;
+        end
+        if (axil_rvalid === 1'b1) begin
+          read_data = axil_rdata;
+          order_seen |= 2;
+        end
+        waited++;
+        wait_cfg_drive();
+        if (order_seen[0]) begin
+          axil_bready = 1'b0;
+          axil_write_pending = 1'b0;
+        end
+        if (order_seen[1]) begin
+          axil_rready = 1'b0;
+          axil_read_pending = 1'b0;
+        end
+      end
+      axil_bready = 1'b0;
+      axil_rready = 1'b0;
+      if (order_seen != 3) fail("same-cycle read and write did not both complete");
+      else if (read_cycle <= write_cycle && read_data !== 32'h0000_5634)
+        fail($sformatf("read in the cycle of the write gave %08h, expected the old 00005634", read_data));
+      else if (read_data !== 32'h0000_5634 && read_data !== 32'h0000_0777)
+        fail($sformatf("read beside a write gave %08h", read_data));
+      check_read(REG_TX_TIMEOUT, 32'h0000_0777);
+    end
+
+    // commit copies the shadow only when asked
+    first_table = random_table();
+    second_table = random_table();
+    set_timeout(TX, 0);
+    set_timeout(RX, 700);
+    write_table(TX, first_table);
+    check_table(REG_TX_COMMITTED, default_table());
+
+    // TX commit against open blocks: two on the default table, two on the first
+    tx_send(16'h0800, 0, 3, 2, 256);
+    tx_send(16'h0801, 0, 3, 2, 256);
+    wait_tx_source();
+    commit(TX);
+    check_table(REG_TX_COMMITTED, first_table);
+    tx_send(16'h0802, 0, 3, 2, 256);
+    tx_send(16'h0803, 0, 3, 2, 256);
+    wait_tx_source();
+    write_table(TX, second_table);
+    commit(TX, 1'b0);
+    wait_cycles(60);
+    read_value(REG_STATUS, status);
+    if (!status[0]) fail("TX commit not pending while both table copies are in use");
+
+    // a second commit merges into the pending load
+    write_table(TX, random_table());
+    commit(TX, 1'b0);
+    check_table(REG_TX_COMMITTED, table_shadow[TX]);
+    read_value(REG_STATUS, status);
+    if (!status[0]) fail("TX commit not pending after a merged commit");
+    for (int j = 1; j < 3; j++) begin
+      tx_send(16'h0800, j, 3, 2, 256);
+      tx_send(16'h0801, j, 3, 2, 256);
+    end
+    wait_tx_source();
+    wait_commit(TX);
+    for (int j = 1; j < 3; j++) begin
+      tx_send(16'h0802, j, 3, 2, 256);
+      tx_send(16'h0803, j, 3, 2, 256);
+    end
+    tx_block(16'h0804, 3, 2, '{256});
+    wait_tx_source();
+
+    // RX commit against open blocks, each with a rebuild through Q
+    write_table(RX, first_table);
+    for (int b = 0; b < 2; b++) begin
+      blocks[b] = make_block(16'h0900 + b, 3, 2, '{256}, table_current[RX]);
+      rx_send_block(blocks[b], 16'h4002);
+    end
+    wait_sources();
+    commit(RX);
+    for (int b = 2; b < 4; b++) begin
+      blocks[b] = make_block(16'h0900 + b, 3, 2, '{256}, table_current[RX]);
+      rx_send_block(blocks[b], 16'h4001);
+    end
+    wait_sources();
+    write_table(RX, second_table);
+    commit(RX, 1'b0);
+    for (int poll = 0; poll < 3; poll++) begin
+      wait_cycles(80);
+      read_value(REG_STATUS, status);
+      if (!status[1]) fail("RX commit not pending while both table copies are in use");
+    end
+    while (rx_find(16'h0900) != null || rx_find(16'h0901) != null) @(drive_event);
+    wait_commit(RX);
+    blocks[4] = make_block(16'h0904, 3, 2, '{256}, table_current[RX]);
+    rx_send_block(blocks[4], 16'h4004);
+    wait_rx_closed();
+    drain();
+    check_counters();
+
+    // core reset alone: cfg side served, core side refused
+    core_reset_assert();
+    wait_cycles(2);
+    read_value(REG_STATUS, status);
+    if (status[2] !== 1'b1) fail($sformatf("STATUS %08h during a core reset", status));
+    check_read(REG_TX_COUNTERS + 4 * TX_DATA_CODED, 32'h0, SLVERR);
+    check_read(REG_RX_COUNTERS + 4 * RX_REBUILT, 32'h0, SLVERR);
+    check_write(REG_TX_COUNTERS, 32'h0, 4'hF, SLVERR);
+    check_read(REG_TX_TIMEOUT, 32'(timeout_value[TX]));
+    check_table(REG_RX_COMMITTED, second_table);
+    core_reset_release();
+    check_read(REG_RX_COUNTERS + 4 * RX_DATA_FOLDED, 32'h0);
+    check_read(REG_STATUS, 32'h0);
+
+    // counters again after the reset
+    set_timeout(TX, 500);
+    tx_block(16'h0810, 3, 2, '{100});
+    tx_send(16'h0811, 0, 3, 2, 100);
+    blocks[0] = make_block(16'h0910, 4, 2, '{128}, table_current[RX]);
+    rx_send_block(blocks[0], 16'h0008);
+    rx_send(blocks[0], 0);
+    wait_rx_closed();
+    wait_tx_source();
+  endtask
+
+  // ==========================================================================
+  // Test: host
+  // ==========================================================================
+
+  task automatic test_host();
+    host_used = 1'b1;
+    host_enable = 1'b1;
+    host_percent = 100;
+    wait_cycles(300);
+    host_percent = 75;
+    wait_cycles(1200);
+
+    host_percent = 90;
+    set_timeout(RX, 500);
+    for (int b = 0; b < 3; b++) tx_block(16'h0A00 + b, 4, 2, '{1024});
+    for (int b = 0; b < 3; b++)
+      rx_send_block(make_block(16'h0B00 + b, 4, 2, '{1024}, table_current[RX]), b == 1 ? 16'h0002 : 16'h0000);
+    wait_sources();
+    wait_rx_closed();
+  endtask
+
+  // ==========================================================================
+  // Test: short
+  // ==========================================================================
+
+  task automatic test_short();
+    SenderBlock block;
+    host_used = 1'b1;
+    host_enable = 1'b1;
+    host_percent = 50;
+    set_timeout(RX, 400);
+
+    // long blocks in every slot, then short and odd ones reusing them
+    for (int b = 0; b < 4; b++) tx_block(16'h0C00 + b, 2, 2, '{1024});
+    tx_block(16'h0C04, 4, 2, '{1, 33, 40, 7});
+    tx_block(16'h0C05, 3, 2, '{65, 992, 150});
+    tx_block(16'h0C06, 5, 2, '{1});
+    tx_block(16'h0C07, 2, 1, '{40});
+    tx_block(16'h0C08, 3, 2, '{96, 32, 160});
+
+    for (int b = 0; b < 4; b++) rx_send_block(make_block(16'h0D00 + b, 2, 2, '{1024}, table_current[RX]));
+    wait_rx_closed();
+    block = make_block(16'h0D04, 4, 2, '{1, 33, 40, 7}, table_current[RX]);
+    rx_send_block(block, 16'h0004);
+    block = make_block(16'h0D05, 3, 2, '{65, 992, 150}, table_current[RX]);
+    rx_send_block(block, 16'h0005);
+    block = make_block(16'h0D06, 5, 2, '{1}, table_current[RX]);
+    rx_send_block(block, 16'h4010);
+    wait_rx_closed();
+
+    // the reference model's worked block, both directions
+    if (vector_loaded) begin
+      Fragment fragment;
+      for (int j = 0; j < 3; j++) begin
+        fragment = new_fragment(make_tag(16'h0C10, j, 3, 2), vector_data[j].size());
+        for (int i = 0; i < vector_data[j].size(); i++) fragment.data[i] = vector_data[j][i];
+        tx_source.push(fragment, 0);
+      end
+      block = make_block(16'h0D10, 3, 2, '{40, 64, 7}, default_table());
+      for (int j = 0; j < 3; j++) begin
+        for (int i = 0; i < vector_data[j].size(); i++) block.fragment[j].data[i] = vector_data[j][i];
+      end
+      for (int i = 0; i < 64; i++) begin
+        block.fragment[14].data[i] = i < vector_p.size() ? vector_p[i] : 8'h00;
+        block.fragment[15].data[i] = i < vector_q.size() ? vector_q[i] : 8'h00;
+      end
+      load_table(RX, default_table());
+      rx_send_block(block, 16'h4001);
+      wait_sources();
+      wait_rx_closed();
+    end
+    wait_tx_source();
+  endtask
+
+  // ==========================================================================
+  // Test: backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    SenderBlock blocks [8];
+    logic [15:0] lost [4] = '{16'h0002, 16'h4001, 16'h0009, 16'h8004};
+
+    host_used = 1'b1;
+    host_enable = 1'b1;
+    host_percent = 70;
+    ready_percent = '{60, 50, 40};
+    tx_source.pace = 2;
+    tx_source.valid_percent = 85;
+    rx_source.pace = 2;
+    rx_source.valid_percent = 85;
+    set_timeout(TX, 0);
+    set_timeout(RX, 0);
+    load_table(RX, random_table());
+
+    for (int b = 0; b < 6; b++) begin
+      int lengths [$];
+      for (int j = 0; j < 4; j++) lengths.push_back($urandom_range(1024, 1));
+      tx_block(16'h0E00 + b, 4, 2, lengths);
+    end
+
+    // four lossy blocks open, each evicted by a complete one
+    for (int b = 0; b < 8; b++) begin
+      int lengths [$];
+      for (int j = 0; j < 4; j++) lengths.push_back($urandom_range(1024, 1));
+      blocks[b] = make_block(16'h0F00 + b, 4, 2, lengths, table_current[RX]);
+    end
+    for (int b = 0; b < 4; b++) rx_send_block(blocks[b], lost[b]);
+    for (int b = 4; b < 8; b++) rx_send(blocks[b], 0);
+    for (int b = 4; b < 8; b++) begin
+      for (int j = 1; j < 4; j++) rx_send(blocks[b], j);
+      rx_send(blocks[b], 14);
+    end
+    wait_sources();
+    wait_rx_closed();
+    axil_ready_percent = 40;
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + test_name[i];
+    void'($urandom(seed));
+
+    gf_setup();
+    check_gf_vectors();
+    check_block_vector();
+    start_run();
+
+    if (test_name == "workload") test_workload();
+    else if (test_name == "idle") test_idle();
+    else if (test_name == "quarter") test_quarter();
+    else if (test_name == "loss") test_loss();
+    else if (test_name == "unrecoverable") test_unrecoverable();
+    else if (test_name == "ordering") test_ordering();
+    else if (test_name == "resets") test_resets();
+    else if (test_name == "registers") test_registers();
+    else if (test_name == "host") test_host();
+    else if (test_name == "short") test_short();
+    else if (test_name == "backpressure") test_backpressure();
+    else fail($sformatf("unknown test %s", test_name));
+
+    finish_run();
+  end
+
+endmodule
