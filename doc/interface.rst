@@ -389,7 +389,13 @@ A core reset alone does the following:
   it sees from index 0, and the RX path folds only fragments that it sees
   whole,
 - the registers, the shadow and committed tables and the timeouts keep their
-  values.
+  values,
+- a fragment that was in progress on ``tx_out``, ``rx_out`` or ``rx_rebuild``
+  ends without ``tlast``. The neighbor must discard a fragment cut short by a
+  core reset of the block.
+
+The drop after the release also applies to the first release after
+power-up.
 
 A cfg reset alone does the following:
 
