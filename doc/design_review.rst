@@ -111,9 +111,10 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        input then falls about 24 beats behind the link per block with a
        loss. At 32 lanes the MAC still buffers about 31 beats per pass.
      - medium
-     - ``REBUILD_LANES`` stays at 32 unless the cell count forces it down.
-       The RX rate under loss and the MAC-side buffer are stated for the
-       chosen value.
+     - ``REBUILD_LANES`` is set by the cell count. The first synthesis gave
+       60,210 cells at 32 lanes and 56,017 at 16, so it is 16, and the RX
+       rate under loss and the MAC-side buffer are stated for 16 lanes in
+       the specification (section 10.7) and the integration notes.
      - test=loss, printing rebuild_cycles_per_fragment and rebuild_lanes
    * - 9
      - A latency figure taken over all cycles fails a correct design under

@@ -172,8 +172,11 @@ per cycle that the link then delivers. At 16 lanes a pass stalls the input
 for 64 cycles per lost fragment. The input then accepts only 0.82 and 0.67
 beats per cycle, and falls 24 and 56 cycles behind the link for every such
 block. The
-derivation is in section 10.7 of the specification. ``REBUILD_LANES`` is 32,
-and CAPABILITY bits 7:0 report it.
+derivation is in section 10.7 of the specification. ``REBUILD_LANES`` is 16,
+the value nearest the planned cell count, and CAPABILITY bits 7:0 report it.
+The MAC must therefore buffer about 64 beats per lost fragment of a block,
+128 for a double loss, and the backlog left by a block with losses drains at
+about 7.7 beats per block without loss.
 
 A pass also waits for ``rx_rebuild_tready``. Each cycle in which DMA holds
 it low lengthens the stall, and the MAC buffer with it.

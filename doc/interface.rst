@@ -247,8 +247,8 @@ following holds, and the block is counted as unrecoverable otherwise:
 Rebuilt fragments leave on ``rx_rebuild`` in ascending index order. Each has
 as many beats as the block's longest fragment, ``tkeep`` all ones, and a tag
 with the block ID, its index, k as count, h as rows and flags 0. With
-``REBUILD_LANES`` at 32 a rebuilt fragment of 32 beats takes 32 cycles, and
-64 cycles at 16 lanes.
+``REBUILD_LANES`` at 16, as built, a rebuilt fragment of 32 beats takes 64
+cycles, and 32 cycles at 32 lanes.
 
 A rebuild pass starts only at a fragment boundary of ``rx_in``. ``rx_in_tready``
 is low from its start until its last rebuilt beat has been read from the
@@ -366,7 +366,7 @@ is not current, the load waits until that block closes.
 
 The default coefficient of entry j is ``alpha^j`` with ``alpha = 0x02``:
 0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80, 0x1D, 0x3A, 0x74, 0xE8,
-0xCD, 0x87. The CAPABILITY reset value with 32 rebuild lanes is 0x002E4420.
+0xCD, 0x87. The CAPABILITY value with 16 rebuild lanes, as built, is 0x002E4410.
 
 6. Resets
 =========

@@ -59,11 +59,11 @@ Wrappers             fec_sram_64x256,       SRAM macro, ICG cell and reset synch
 ===================  =====================  ==============================================  ================================
 
 The rebuild lane count ``REBUILD_LANES`` drives the area more than any other
-parameter. It is 32, so a fragment of 32 beats is rebuilt in 32 cycles, and
-this value is confirmed by the cell count of the first synthesis against the
-50,000 cells planned. The specification accepts 16 to 32 lanes. At 16 lanes
-a fragment takes 64 cycles, which costs RX throughput under loss (section
-10.7).
+parameter. The specification accepts 16 to 32 lanes and sets the value that
+brings the block nearest the 50,000 cells planned. The first synthesis gave
+60,210 cells at 32 lanes and 56,017 at 16, so ``REBUILD_LANES`` is 16. A
+fragment of 32 beats is then rebuilt in 64 cycles, which costs RX throughput
+under loss (section 10.7).
 
 2. Fragments, blocks and arithmetic
 ===================================
@@ -546,7 +546,11 @@ link time comes before the block closes, while the stall comes after it, so
 the MAC side must buffer the link during each pass. That is 31.25 beats for
 a pass of 32 cycles, so the MAC needs 32 beats of buffering for each lost
 fragment of a block. At 16 lanes the input falls further behind with every
-block that has a loss, which is why ``REBUILD_LANES`` stays at 32.
+block that has a loss. At 16 lanes, the value chosen, each pass stalls the
+input for 64 cycles, so the MAC buffers about 64 beats per lost fragment
+(128 for a double loss). The 24 or 56 cycles that a block with one or two
+losses leaves behind are recovered at about 7.7 cycles per block without
+loss.
 
 10.8 IR drop
 ------------
@@ -582,7 +586,7 @@ data fragment latency                          at most 4 cycles in each directio
 crossing bus latency                           exactly 2 cycles
 rebuild                                        32 cycles per missing fragment at 32 lanes, lanes x
                                                cycles at most 1024
-REBUILD_LANES                                  32, 16 to 32 accepted
+REBUILD_LANES                                  16 to 32, nearest 50,000 cells
 cells                                          about 50,000 (estimate)
 starting utilization                           52%
 aspect ratio                                   1.25:1, wider than tall

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module iseran_fec #(
-  parameter int REBUILD_LANES = 32
+  parameter int REBUILD_LANES = 16
 ) (
   // clocks and resets
   input  logic         core_clk,
