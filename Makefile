@@ -37,7 +37,9 @@ test-model:
 vectors:
 	$(MAKE) -C model vectors
 
+# The Murphi compiler comes from Debian
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model murphi
 
 # ============================================================================
@@ -45,9 +47,10 @@ model:
 # ============================================================================
 
 include flow/Makefile.inc
+include scripts/Makefile.inc
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: test-model vectors mutants ci-flow early check-floorplan
+ci: test-model vectors checks-selftest mutants ci-flow flow-checks-fails early check-floorplan check-floorplan-fails

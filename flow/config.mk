@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts settings of iseran_fec
+# ============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+export DESIGN_NAME     = iseran_fec
+export DESIGN_NICKNAME = iseran_fec
+export PLATFORM        = asap7
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# design.json holds the file list and its order
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+RTL_LIST    := $(shell cd $(PROJECT_DIR) && python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_LIST))
+
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(FLOW_DIR)/constraints/iseran_fec.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_LIB)/fakeram7_64x256.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# LVT comes first, so flops, clock buffers and ties are LVT.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+
+# The stock adder map and the fine-grained abc pass of synth give slow
+# arithmetic at this size. The area script maps for delay.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 1
+
+export SYNTH_HIERARCHICAL ?= 0
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export SETUP_SLACK_MARGIN ?= 0
+export HOLD_SLACK_MARGIN  ?= 10
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Cells plus SRAMs over the core; the aspect ratio is height over width.
+export CORE_UTILIZATION  ?= 52
+export CORE_ASPECT_RATIO  = 0.8
+export CORE_MARGIN        = 2
+
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Routability-driven placement never reached its congestion target here,
+# took twice as long and left 34 ps less slack. It is off, so global routing
+# must show whether the channel mouths need soft blockages.
+export PLACE_DENSITY          ?= 0.66
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 0
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/supply_connect.tcl
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

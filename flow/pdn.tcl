@@ -1,0 +1,60 @@
+# ============================================================================
+# pdn.tcl : follow-pin rails, M8 and M9 mesh, SRAM straps
+# ============================================================================
+
+# Signals own M2 to M7, so the mesh sits on M8 and M9 and reaches the rails
+# through via stacks under the M9 straps only.
+#
+# pdngen takes the lowest strap layer above the rails as the one that must
+# reach them, and with M8 in the same grid it reports every gap between M8
+# straps as an unrepairable channel (PDN-0179). The rails and their M9 straps
+# are therefore built first, and the M8 straps, which meet only M9 and the
+# SRAM straps, in a second grid. The flow runs the final pdngen.
+
+set mesh_pitch  10.8
+set m9_width    1.0
+set m8_width    1.6
+set mesh_offset 2.0
+
+# ============================================================================
+# Rails and M9 straps
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name rails -voltage_domains CORE
+add_pdn_stripe -grid rails -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid rails -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid rails -layer M9 -width $m9_width -pitch $mesh_pitch -offset $mesh_offset \
+  -spacing [expr {$mesh_pitch / 2 - $m9_width}]
+add_pdn_connect -grid rails -layers {M1 M2}
+add_pdn_connect -grid rails -layers {M2 M9}
+pdngen
+pdngen -reset
+
+# ============================================================================
+# Mesh
+# ============================================================================
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name mesh -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid mesh -layer M8 -width $m8_width -pitch $mesh_pitch -offset $mesh_offset \
+  -spacing [expr {$mesh_pitch / 2 - $m8_width}]
+add_pdn_stripe -grid mesh -layer M9 -width $m9_width -pitch $mesh_pitch -offset $mesh_offset \
+  -spacing [expr {$mesh_pitch / 2 - $m9_width}]
+# pdngen's default cut pitch here breaks the V8 spacing rule of the deck.
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# SRAM straps
+# ============================================================================
+
+# fakeram7 has its supply on full-width M4 bars. M5 straps cross them and
+# meet the M8 mesh above the macro.
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8}

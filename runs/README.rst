@@ -1,0 +1,48 @@
+.. ============================================================================
+.. README.rst : implementation runs of iseran_fec
+.. ============================================================================
+
+===================
+Implementation runs
+===================
+
+1. Runs
+=======
+
+Each run below decided something in the flow or the constraints, and its
+record gives the tool's lines, the cause and the fix. Timing is in mode func
+at SS (0.63 V, 100 C), with placement parasitics, ideal clocks, 5% derates
+and 30 ps of setup uncertainty. Hold is at FF before the clock tree. The
+SRAMs have a typical view only, so every figure is an estimate. Overflow is
+the global placer's routing estimate, since no run has been routed yet.
+
+The runs are listed in the following table, oldest first.
+
+===  ==========================  ============  ========  ========  =======  ===============  ==========  ======
+Run  Record                      Stage         WNS ps    TNS ns    Hold ps  Overflow         Area um2    Cells
+===  ==========================  ============  ========  ========  =======  ===============  ==========  ======
+01   01_flow_bringup.rst         global place  n/a       n/a       n/a      n/a              n/a         n/a
+02   02_first_full_rtl.rst       global place  -59.5     -1.81     n/a      621 (5.25%)      21,450      67,116
+03   03_detailed_placement.rst   detail place  -102.4    -2.97     -0.3     634 (5.38%)      21,514      67,639
+04   04_routability.rst          detail place  +9.9      0         -0.2     651 (5.53%)      21,189      63,833
+05   04_routability.rst          detail place  +43.8     0         +2.4     not estimated    21,106      62,911
+06   04_routability.rst          detail place  +64.1     0         +2.5     not estimated    21,103      63,271
+===  ==========================  ============  ========  ========  =======  ===============  ==========  ======
+
+Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
+placed without the routability loop, which gives the only overflow
+estimate. Run 06 is the committed settings on the latest RTL, with no
+endpoint under 50 ps of slack.
+The rebuild lane count was set from two syntheses of this flow, recorded in
+lanes_16_vs_32.rst. Area is the
+placed area of cells and SRAMs as report_design_area gives it, and the cell
+count includes taps and the buffers of placement.
+
+2. Reproducing a run
+====================
+
+``make place`` runs the flow from synthesis to detailed placement under
+build/flow/, and ``make timing`` reads the placed timing by unit into
+build/flow/reports/asap7/iseran_fec/base/place_timing.rpt. Experiments take
+another FLOW_VARIANT or FLOW_WORK, and settings go in FLOW_ARGS, for example
+``make global-place FLOW_VARIANT=density FLOW_ARGS="PLACE_DENSITY=0.6"``.
