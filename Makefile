@@ -54,3 +54,14 @@ include scripts/Makefile.inc
 # ============================================================================
 
 ci: test-model vectors checks-selftest mutants ci-flow flow-checks-fails early check-floorplan check-floorplan-fails
+
+# ============================================================================
+# Layout picture of the README
+# ============================================================================
+
+# Generated from the placed database: full size in build/, reduced in runs/
+picture:
+	mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=build/picture/placed.png \
+	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
+	convert build/picture/placed.png -resize 600x -colors 64 runs/layout_placed.png

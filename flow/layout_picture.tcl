@@ -1,0 +1,26 @@
+# ============================================================================
+# layout_picture.tcl : picture of a placed or routed database
+# ============================================================================
+# Run as: openroad -no_init -exit flow/layout_picture.tcl, with PICTURE_ODB and
+# PICTURE_PNG set. The GUI draws offscreen (QT_QPA_PLATFORM=offscreen).
+
+read_db $::env(PICTURE_ODB)
+
+# Instances and macros only; supply rails would cover the cells
+set picture_view {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+}
+append picture_view "\nsave_image -resolution 0.25 [file normalize $::env(PICTURE_PNG)]\n"
+
+set picture_script [file normalize $::env(PICTURE_PNG)].tcl
+set channel [open $picture_script w]
+puts $channel $picture_view
+close $channel
+
+gui::show "source $picture_script" false
