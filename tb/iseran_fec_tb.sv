@@ -67,6 +67,9 @@ module iseran_fec_tb;
   // so the tests keep clear of them and the model reports any that occur.
   localparam int          GUARD             = 8;
 
+  localparam int          LATENCY_LIMIT     = 4;
+  localparam int          HISTORY           = 256;
+
   localparam longint      WATCHDOG_CYCLES   = 60000;
   localparam longint      DRAIN_CYCLES      = 20000;
   localparam logic [31:0] FLUSH_TAG         = 32'h0010_F1F0;
@@ -302,8 +305,8 @@ module iseran_fec_tb;
   real          period_ns = 1.0;
   logic         core_clk = 1'b0;
   logic         cfg_clk = 1'b0;
-  logic         core_rst_n = 1'b0;
-  logic         cfg_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         cfg_rst_n = 1'b1;
 
   logic [255:0] tx_in_tdata = '0;
   logic [31:0]  tx_in_tkeep = '0;
@@ -861,7 +864,9 @@ module iseran_fec_tb;
     end
 
     block = tx_find(id);
-    if (block != null) begin
+    if (index >= 14) begin
+      tx_capture_uncoded = 1'b1;
+    end else if (block != null) begin
       if (tx_near_timeout(block)) bench_timing($sformatf("TX block %04h", id));
       tx_capture_block = block;
     end else if (is_newer(id, tx_high) || (in_window(id, tx_high) && !tx_closed_at.exists(id))) begin
@@ -1123,7 +1128,12 @@ module iseran_fec_tb;
     end
 
     block = rx_find(id);
-    if (block != null) begin
+    if (block != null && !rx_capture_parity && index >= block.k) begin
+      if (rx_near_timeout(block)) bench_timing($sformatf("RX block %04h", id));
+      rx_capture_class = CLASS_LATE;
+      rx_count[RX_LATE]++;
+      return;
+    end else if (block != null) begin
       if (rx_near_timeout(block)) bench_timing($sformatf("RX block %04h", id));
       if (block.received[index]) begin
         rx_capture_class = CLASS_DUPLICATE;
@@ -1370,6 +1380,9 @@ module iseran_fec_tb;
     end
     if (!expected.optional && longint'(ready_count[s] - expected.mark) > latency_max)
       latency_max = ready_count[s] - expected.mark;
+    if (!expected.optional && ready_count[s] - expected.mark > LATENCY_LIMIT)
+      fail($sformatf("%s beat (tuser %08h) left %0d ready cycles after it was accepted", out_name[s], user,
+                     ready_count[s] - expected.mark));
   endfunction
 
   Expected      tx_out_parity;
@@ -1447,6 +1460,123 @@ module iseran_fec_tb;
         if (per_fragment > rebuild_per_fragment_max) rebuild_per_fragment_max = per_fragment;
       end
     end
+  endfunction
+
+  // ==========================================================================
+  // Handshake timing
+  // ==========================================================================
+
+  bit           tx_ready_seen [HISTORY] = '{default: '0};
+  bit           tx_out_ready_seen [HISTORY] = '{default: '0};
+  int           tx_open_seen [HISTORY] = '{default: 0};
+  bit           rx_accept_seen [HISTORY] = '{default: '0};
+  longint       parity_first = -1;
+  longint       parity_last = -1;
+  int           in_beats [2] = '{default: 0};
+  bit           idle_due [2] = '{default: '0};
+  longint       rebuild_first = -1;
+  bit           rebuild_stalled = 0;
+
+  function automatic int slot_of(longint at);
+    return int'(at % HISTORY);
+  endfunction
+
+  function automatic bit seen_since(longint at);
+    return at > cycle - HISTORY && at > core_ready_cycle + 4;
+  endfunction
+
+  // Each domain's readies stay low until its synchronizer releases
+  function automatic void check_release();
+    if (core_rst_n && cycle < core_ready_cycle) begin
+      if (tx_in_tready !== 1'b0 || rx_in_tready !== 1'b0)
+        fail($sformatf("stream tready %b %b before the core reset ended", tx_in_tready, rx_in_tready));
+      if (tx_out_tvalid !== 1'b0 || rx_out_tvalid !== 1'b0 || rx_rebuild_tvalid !== 1'b0)
+        fail("stream tvalid high before the core reset ended");
+    end
+    if (cfg_rst_n && cycle < cfg_ready_cycle) begin
+      if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0)
+        fail($sformatf("AXI4-Lite ready %b%b%b before the cfg reset ended", axil_awready, axil_wready, axil_arready));
+      if (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0) fail("AXI4-Lite response before the cfg reset ended");
+    end
+  endfunction
+
+  // One idle input cycle after a fragment with an odd beat count. The tail
+  // dropped after a core reset is not a whole fragment and is not judged.
+  function automatic void check_odd_idle(int s, bit valid, logic ready, bit fire, bit last, bit dropping);
+    if (!core_rst_n) begin
+      in_beats[s] = 0;
+      idle_due[s] = 1'b0;
+      return;
+    end
+    if (idle_due[s] && valid && ready === 1'b1)
+      fail($sformatf("%s took a beat in the cycle after a fragment with an odd beat count", s == TX ? "tx_in" : "rx_in"));
+    idle_due[s] = 1'b0;
+    if (fire) begin
+      in_beats[s]++;
+      if (last) begin
+        idle_due[s] = in_beats[s] % 2 == 1 && !dropping;
+        in_beats[s] = 0;
+      end
+    end
+  endfunction
+
+  // tx_in_tready is low while parity is sent and rises two cycles before the
+  // last parity beat of a run. Runs with tx_out held back are not judged.
+  function automatic void check_parity_run(bit parity_now);
+    bit steady;
+    tx_ready_seen[slot_of(cycle)] = tx_in_tready === 1'b1;
+    tx_out_ready_seen[slot_of(cycle)] = tx_out_tready;
+    if (!core_rst_n) begin
+      parity_first = -1;
+      return;
+    end
+    if (parity_now) begin
+      if (parity_first < 0) parity_first = cycle;
+      parity_last = cycle;
+      return;
+    end
+    if (parity_first < 0) return;
+
+    steady = seen_since(parity_first - 3);
+    for (longint c = parity_first - 3; c <= cycle && steady; c++) begin
+      if (!tx_out_ready_seen[slot_of(c)]) steady = 1'b0;
+    end
+    if (steady) begin
+      for (longint c = parity_first; c <= parity_last - 3; c++) begin
+        if (tx_ready_seen[slot_of(c)])
+          fail($sformatf("tx_in_tready high in cycle %0d while parity was sent from %0d to %0d", c, parity_first,
+                         parity_last));
+      end
+      if (tx_open_seen[slot_of(parity_last - 2)] < 4 && !tx_ready_seen[slot_of(parity_last - 2)])
+        fail($sformatf("tx_in_tready low two cycles before the last parity beat in cycle %0d", parity_last));
+    end
+    parity_first = -1;
+  endfunction
+
+  // rx_in takes no beat while a rebuild pass reads, judged on rebuilt
+  // fragments that rx_rebuild_tready never held back
+  function automatic void check_rebuild_pass(bit beat_now, logic [31:0] user, bit last);
+    rx_accept_seen[slot_of(cycle)] = rx_in_fire;
+    if (!core_rst_n) begin
+      rebuild_first = -1;
+      return;
+    end
+    if (rebuild_first >= 0 && !rx_rebuild_tready) rebuild_stalled = 1'b1;
+    if (!beat_now) return;
+    if (rebuild_first < 0) begin
+      rebuild_first = cycle;
+      rebuild_stalled = 1'b0;
+    end
+    if (!last) return;
+
+    if (!rebuild_stalled && seen_since(rebuild_first)) begin
+      for (longint c = rebuild_first; c < cycle; c++) begin
+        if (rx_accept_seen[slot_of(c)])
+          fail($sformatf("rx_in took a beat in cycle %0d while block %04h index %0d was rebuilt", c, user[15:0],
+                         user[19:16]));
+      end
+    end
+    rebuild_first = -1;
   endfunction
 
   // ==========================================================================
@@ -1590,9 +1720,14 @@ module iseran_fec_tb;
       $display("stream tready both high %0d cycles after the first cycle", cycle - core_ready_cycle);
       core_ready_late = 1'b0;
     end
-    if (cycle == cfg_ready_cycle && (axil_awready !== 1'b1 || axil_wready !== 1'b1 || axil_arready !== 1'b1))
-      fail($sformatf("AXI4-Lite ready %b%b%b in the first cycle after the cfg reset ends", axil_awready,
+    if ((cycle == cfg_ready_cycle || cycle == cfg_ready_cycle + 1) &&
+        (axil_awready !== 1'b1 || axil_wready !== 1'b1 || axil_arready !== 1'b1))
+      fail($sformatf("AXI4-Lite ready %b%b%b in the first cfg_clk cycle after the cfg reset ends", axil_awready,
                      axil_wready, axil_arready));
+    check_release();
+    check_odd_idle(TX, tx_in_tvalid, tx_in_tready, tx_in_fire, tx_in_tlast, tx_drop != 0);
+    check_odd_idle(RX, rx_in_tvalid, rx_in_tready, rx_in_fire, rx_in_tlast, rx_drop != 0);
+    tx_open_seen[slot_of(cycle)] = tx_blocks.size();
 
     if (core_rst_n) begin
       tx_tick();
@@ -1615,11 +1750,22 @@ module iseran_fec_tb;
       end
       if (rx_rebuild_tvalid === 1'b1 && rx_rebuild_tready) rebuild_output_beat();
     end
+    check_parity_run(core_rst_n && tx_out_tvalid === 1'b1 && tx_out_tready && tx_out_is_parity);
+    check_rebuild_pass(core_rst_n && rx_rebuild_tvalid === 1'b1 && rx_rebuild_tready, rx_rebuild_tuser,
+                       rx_rebuild_tlast === 1'b1);
 
     host_check();
     if (cfg_clk === 1'b0) axil_monitor();
     prev_core_rst_n = core_rst_n;
   endfunction
+
+  // Both resets fall before the first clock edge, so that the synchronizers'
+  // asynchronous clear acts even from a random start
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+  end
 
   initial begin
     bit phase;
@@ -2047,7 +2193,7 @@ module iseran_fec_tb;
   task automatic cfg_reset_release();
     wait_cfg_drive();
     cfg_rst_n = 1'b1;
-    cfg_ready_cycle = cycle + 5;
+    cfg_ready_cycle = cycle + 4;
   endtask
 
   task automatic start_run();
@@ -2063,7 +2209,7 @@ module iseran_fec_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     core_ready_cycle = cycle + 2;
-    cfg_ready_cycle = cycle + 5;
+    cfg_ready_cycle = cycle + 4;
 
     // one-beat flush, since inputs may drop up to the first tlast
     flush = new_fragment(FLUSH_TAG, 32);
@@ -2760,6 +2906,47 @@ module iseran_fec_tb;
       wait_sources();
       wait_rx_closed();
     end
+    wait_tx_source();
+
+    // parity of four slots of different lengths, each fill followed at once
+    // by the next fragment
+    tx_parity_tails(16'h0C20, 2, '{1, 2, 3, 5}, '{1, 1, 2, 2}, '{3, 1, 0, 2});
+    tx_parity_tails(16'h0C28, 1, '{2, 1, 5, 3}, '{2, 1, 3, 1}, '{0, 2, 3, 1});
+    tx_parity_tails(16'h0C30, 2, '{4, 3, 1, 2}, '{3, 2, 1, 2}, '{1, 3, 2, 0});
+    tx_send(16'h0C38, 0, 1, 2, 96);
+    tx_send(16'h0C39, 0, 1, 1, 32);
+    wait_tx_source();
+
+    // a complete block frees its context while its last write is in flight,
+    // and a new block of two beats takes that context back to back
+    begin
+      SenderBlock open_blocks [4];
+      for (int b = 0; b < 4; b++) begin
+        open_blocks[b] = make_block(16'h0D20 + b, 2, 1, '{64}, table_current[RX]);
+        rx_send(open_blocks[b], 0);
+      end
+      block = make_block(16'h0D24, 3, 1, '{96, 64, 96}, table_current[RX]);
+      rx_send(open_blocks[1], 1);
+      rx_send(block, 0);
+      rx_send(block, 2);
+      rx_send(block, 14);
+      for (int b = 0; b < 4; b++) begin
+        if (b != 1) rx_send(open_blocks[b], 1);
+      end
+      wait_rx_closed();
+    end
+  endtask
+
+  // Blocks of k 2 open in four slots with the given longest fragments in
+  // beats, then fill in the given order with fill fragments of the given beats
+  task automatic tx_parity_tails(int first_id, int rows, int longest [4], int fill_beats [4], int order [4]);
+    wait_tx_source();
+    for (int b = 0; b < 4; b++) begin
+      int opening_beats;
+      opening_beats = fill_beats[b] >= longest[b] ? 1 : longest[b];
+      tx_send(first_id + b, 0, 2, rows, 32 * opening_beats);
+    end
+    foreach (order[i]) tx_send(first_id + order[i], 1, 2, rows, 32 * fill_beats[order[i]] - 5);
     wait_tx_source();
   endtask
 
