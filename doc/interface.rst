@@ -156,7 +156,9 @@ ID is neither open nor closed (section 4.5). The block takes k and h from that
 tag and records which core copy of the TX table it uses. Each later data
 fragment of an open block is forwarded and folded into the block's P, and
 into Q when h is 2. The transport sends a block's fragments in index order and
-may interleave up to four blocks. The TX path does not check the order, so a
+may interleave up to four blocks. It gives every data fragment of a block
+the same count and rows; parity is not specified for a block whose
+fragments disagree. The TX path does not check the order, so a
 fragment with the ID of an open block is coded as the index in its tag says.
 
 Every accepted data beat appears on ``tx_out`` with its tag unchanged, within

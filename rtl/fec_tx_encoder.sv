@@ -17,10 +17,12 @@ module fec_tx_encoder (
   input  logic         load_beat,
   input  logic         load_row_two,
   input  logic         load_coef,
-  input  logic [7:0]   coef,
+  input  logic [7:0]   coef_entry0,
+  input  logic [7:0]   coef_entry1,
 
   // T0 stage
   input  logic         t0_valid,
+  input  logic         t0_copy,
   input  logic         t0_fold,
   input  logic         t0_row_two,
   input  logic         t0_uncoded,
@@ -307,6 +309,8 @@ module fec_tx_encoder (
     logic        out_group_clock;
     logic [63:0] t0_data_q;
     logic [7:0]  t0_keep_q;
+    logic [7:0]  entry0_power [8];
+    logic [7:0]  entry1_power [8];
     logic [7:0]  coef_power [8];
     logic [63:0] product;
     logic [63:0] product_q;
@@ -327,8 +331,9 @@ module fec_tx_encoder (
     logic [63:0] out_data_q;
     logic [7:0]  out_keep_q;
 
-    // copies of the coefficient, enables and selects for these eight lanes
-    (* keep *) logic [7:0] coef_q;
+    // copies of the coefficients, enables and selects for these eight lanes
+    (* keep *) logic [7:0] coef_entry0_q;
+    (* keep *) logic [7:0] coef_entry1_q;
     (* keep *) logic       written_even_q;
     (* keep *) logic       written_odd_q;
     (* keep *) logic       row_one_q;
@@ -352,7 +357,8 @@ module fec_tx_encoder (
       t0_keep_q <= in_tkeep[8*g +: 8];
     end
 
-    // coefficient copy of this group
+    // The entry of the fragment index is taken from both table copies, and
+    // T0 picks the copy, since the context match is too deep for the port.
     fec_clock_gate u_coef_gate (
       .clk         (clk),
       .enable      (load_coef),
@@ -361,14 +367,22 @@ module fec_tx_encoder (
     );
 
     always_ff @(posedge coef_clock) begin
-      coef_q <= coef;
+      coef_entry0_q <= coef_entry0;
+      coef_entry1_q <= coef_entry1;
     end
 
-    // coefficient times x^i, shared by the eight lanes
-    assign coef_power[0] = coef_q;
+    // Both entries times x^i, shared by the eight lanes. The copy is picked
+    // after the powers, so that the late select drives only the last mux.
+    assign entry0_power[0] = coef_entry0_q;
+    assign entry1_power[0] = coef_entry1_q;
 
     for (genvar i = 1; i < 8; i++) begin : g_power
-      assign coef_power[i] = {coef_power[i-1][6:0], 1'b0} ^ (coef_power[i-1][7] ? 8'h1d : 8'h00);
+      assign entry0_power[i] = {entry0_power[i-1][6:0], 1'b0} ^ (entry0_power[i-1][7] ? 8'h1d : 8'h00);
+      assign entry1_power[i] = {entry1_power[i-1][6:0], 1'b0} ^ (entry1_power[i-1][7] ? 8'h1d : 8'h00);
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : g_pick
+      assign coef_power[i] = t0_copy ? entry1_power[i] : entry0_power[i];
     end
 
     // row-two operands and products

@@ -62,8 +62,10 @@ module fec_tx_path (
   logic        load_beat;
   logic        load_row_two;
   logic        load_coef;
-  logic [7:0]  coef;
+  logic [7:0]  coef_entry0;
+  logic [7:0]  coef_entry1;
   logic        t0_valid;
+  logic        t0_copy;
   logic        t0_fold;
   logic        t0_row_two;
   logic        t0_uncoded;
@@ -96,8 +98,10 @@ module fec_tx_path (
     .load_beat    (load_beat),
     .load_row_two (load_row_two),
     .load_coef    (load_coef),
-    .coef         (coef),
+    .coef_entry0  (coef_entry0),
+    .coef_entry1  (coef_entry1),
     .t0_valid     (t0_valid),
+    .t0_copy      (t0_copy),
     .t0_fold      (t0_fold),
     .t0_row_two   (t0_row_two),
     .t0_uncoded   (t0_uncoded),
@@ -123,8 +127,10 @@ module fec_tx_path (
     .load_beat    (load_beat),
     .load_row_two (load_row_two),
     .load_coef    (load_coef),
-    .coef         (coef),
+    .coef_entry0  (coef_entry0),
+    .coef_entry1  (coef_entry1),
     .t0_valid     (t0_valid),
+    .t0_copy      (t0_copy),
     .t0_fold      (t0_fold),
     .t0_row_two   (t0_row_two),
     .t0_uncoded   (t0_uncoded),

@@ -30,10 +30,12 @@ module fec_tx_tracker (
   output logic         load_beat,
   output logic         load_row_two,
   output logic         load_coef,
-  output logic [7:0]   coef,
+  output logic [7:0]   coef_entry0,
+  output logic [7:0]   coef_entry1,
 
   // T0 stage
   output logic         t0_valid,
+  output logic         t0_copy,
   output logic         t0_fold,
   output logic         t0_row_two,
   output logic         t0_uncoded,
@@ -125,6 +127,10 @@ module fec_tx_tracker (
   logic                        evict_q;
   logic                        peek_valid_q;
   logic [25:0]                 lookup_tag_q;
+  logic [SLOTS-1:0]            lookup_match_q;
+  logic [SLOTS-1:0]            lookup_copy_q;
+  logic [SLOTS-1:0]            lookup_count_q;
+  logic                        lookup_current_q;
 
   // current fragment, from the T0 lookup of its first beat
   logic                        fragment_fold_q;
@@ -138,8 +144,6 @@ module fec_tx_tracker (
   logic                        t0_drop_q;
   logic                        t0_first_q;
   logic                        t0_last_q;
-  logic                        t0_copy_q;
-  logic                        t0_fill_hint_q;
   logic [4:0]                  t0_beat_q;
 
   // parity readout
@@ -155,57 +159,37 @@ module fec_tx_tracker (
   // Tag waiting on tx_in
   // ==========================================================================
 
-  // Only the context match is formed from the port, for the table copy and a
-  // fill hint, since the full lookup would not fit after the input delay. The
-  // lookup runs in T0 on the tag register.
+  // Only per-slot compares and the table entries of the index are formed
+  // from the port, because the input delay leaves room for about six
+  // levels. T0 finishes the table copy and the fill hint from registers.
   logic [15:0]      tag_id;
   logic [3:0]       tag_index;
-  logic             tag_data;
   logic             tag_row_two;
   logic [SLOTS-1:0] port_match;
-  logic             port_hit;
-  logic             port_copy;
-  logic [4:0]       port_after;
-  logic [SLOTS-1:0] port_fill_vector;
-  logic             port_fill;
+  logic [SLOTS-1:0] port_count;
 
   assign tag_id      = in_tag[15:0];
   assign tag_index   = in_tag[19:16];
-  assign tag_data    = data_tag(in_tag[25:16]);
   assign tag_row_two = in_tag[25:24] == 2'd2;
 
+  // open context of the same ID, and whether the index fills it
   for (genvar s = 0; s < SLOTS; s++) begin : g_port_match
+    logic [4:0] count_less;
+
+    assign count_less    = {1'b0, ctx_count[s]} - 5'd1;
     assign port_match[s] = ctx_open_q[s] && (ctx_id[s] == tag_id);
+    assign port_count[s] = count_less == {1'b0, tag_index};
   end
 
-  assign port_hit  = port_match != '0;
-  assign port_copy = port_hit ? ((port_match & ctx_copy) != '0) : coef_current;
+  // Entry of the fragment index in both copies, as a mux tree of four
+  // levels. Indices 14 and 15 read 0.
+  logic [127:0] table0;
+  logic [127:0] table1;
 
-  // every fill, and a few fragments that the lookup then finds uncoded
-  assign port_after = {1'b0, tag_index} + 5'd1;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_port_fill
-    assign port_fill_vector[s] = port_match[s] && ({1'b0, ctx_count[s]} == port_after);
-  end
-
-  assign port_fill = tag_data && ((port_fill_vector != '0) || (!port_hit && (port_after == {1'b0, in_tag[23:20]})));
-
-  // coefficient of the fragment index
-  logic [7:0] coef_entry0;
-  logic [7:0] coef_entry1;
-
-  always_comb begin
-    coef_entry0 = 8'd0;
-    coef_entry1 = 8'd0;
-    for (int j = 0; j < 14; j++) begin
-      if (tag_index == 4'(j)) begin
-        coef_entry0 = coef_copy0[8*j +: 8];
-        coef_entry1 = coef_copy1[8*j +: 8];
-      end
-    end
-  end
-
-  assign coef = port_copy ? coef_entry1 : coef_entry0;
+  assign table0      = {16'd0, coef_copy0};
+  assign table1      = {16'd0, coef_copy1};
+  assign coef_entry0 = table0[8*tag_index +: 8];
+  assign coef_entry1 = table1[8*tag_index +: 8];
 
   // ==========================================================================
   // Acceptance
@@ -220,11 +204,11 @@ module fec_tx_tracker (
   assign accept_keep  = accept && !drop_q;
   assign peek_capture = first_q && !accept && in_tvalid;
 
-  // Row-two operands and coefficients load from the tag alone. The fold
+  // Row-two operands and coefficients load on the rows field alone. The fold
   // masks every term again, so this only has to be right for power.
   assign load_beat    = accept_keep;
-  assign load_row_two = accept_keep && tag_data && tag_row_two;
-  assign load_coef    = accept_keep && first_q && tag_data && tag_row_two;
+  assign load_row_two = accept_keep && tag_row_two;
+  assign load_coef    = accept_keep && first_q && tag_row_two;
 
   logic stage_clock;
 
@@ -236,11 +220,9 @@ module fec_tx_tracker (
   );
 
   always_ff @(posedge stage_clock) begin
-    t0_first_q     <= first_q;
-    t0_last_q      <= in_tlast;
-    t0_beat_q      <= beat_q;
-    t0_copy_q      <= port_copy;
-    t0_fill_hint_q <= port_fill;
+    t0_first_q <= first_q;
+    t0_last_q  <= in_tlast;
+    t0_beat_q  <= beat_q;
   end
 
   always_ff @(posedge clk) begin
@@ -286,13 +268,28 @@ module fec_tx_tracker (
   );
 
   always_ff @(posedge lookup_clock) begin
-    lookup_tag_q <= in_tag;
+    lookup_tag_q     <= in_tag;
+    lookup_match_q   <= port_match;
+    lookup_copy_q    <= ctx_copy;
+    lookup_count_q   <= port_count;
+    lookup_current_q <= coef_current;
   end
 
   assign t0_lookup = t0_valid_q && t0_first_q;
   assign t0_id     = lookup_tag_q[15:0];
   assign t0_index  = lookup_tag_q[19:16];
   assign t0_data   = data_tag(lookup_tag_q[25:16]);
+
+  // Table copy and fill hint from the state at acceptance. They hold for the
+  // whole fragment, since the registers load again only between fragments.
+  // The hint covers every fill and a few fragments that the lookup then
+  // finds uncoded.
+  logic t0_port_hit;
+  logic t0_fill_hint;
+
+  assign t0_port_hit  = lookup_match_q != '0;
+  assign t0_copy      = t0_port_hit ? ((lookup_match_q & lookup_copy_q) != '0) : lookup_current_q;
+  assign t0_fill_hint = t0_data && (((lookup_match_q & lookup_count_q) != '0) || (!t0_port_hit && (({1'b0, t0_index} + 5'd1) == {1'b0, lookup_tag_q[23:20]})));
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_match
     assign match[s] = ctx_id[s] == t0_id;
@@ -458,7 +455,7 @@ module fec_tx_tracker (
         id_q      <= t0_id;
         count_q   <= lookup_tag_q[23:20];
         row_two_q <= class_row_two;
-        copy_q    <= t0_copy_q;
+        copy_q    <= t0_copy;
       end
     end
 
@@ -756,16 +753,31 @@ module fec_tx_tracker (
 
   // The read of the next cycle is decided here, so that tx_in_tready can
   // rise together with the last read and the first fold never meets a read.
+  // Credit, read and tready are formed for each outcome of the tx_in
+  // handshake and then picked by it, because tx_in_tvalid arrives late.
+  logic [2:0] credit_hold;
+  logic [2:0] credit_idle;
+  logic [2:0] credit_accept;
   logic [2:0] credit_next;
-  logic       credit_ok;
+  logic       credit_ok_idle;
+  logic       credit_ok_accept;
   logic       bank_busy_next;
+  logic       read_go_idle;
   logic       read_go_next;
   logic       read_final_next;
 
-  assign credit_next     = credit_q + {2'd0, accept_keep} + {2'd0, read_go_q} - {2'd0, out_pop};
-  assign credit_ok       = credit_next <= 3'd3;
+  // beats accepted and not yet sent, with the readout
+  assign credit_hold      = credit_q + {2'd0, read_go_q};
+  assign credit_idle      = out_pop ? credit_hold - 3'd1 : credit_hold;
+  assign credit_accept    = drop_q ? credit_idle : (out_pop ? credit_hold : credit_hold + 3'd1);
+  assign credit_next      = accept ? credit_accept : credit_idle;
+  assign credit_ok_idle   = credit_idle <= 3'd3;
+  assign credit_ok_accept = credit_accept <= 3'd3;
+
+  // reads only in cycles without a beat accepted
   assign bank_busy_next  = t0_valid_q && (t0_beat_q[0] == read_beat_next[0]);
-  assign read_go_next    = read_active_next && first_q && !accept && !bank_busy_next && credit_ok;
+  assign read_go_idle    = read_active_next && first_q && !bank_busy_next && credit_ok_idle;
+  assign read_go_next    = !accept && read_go_idle;
   assign read_final_next = (read_row_next || !ctx_row_two[read_slot_q]) && (read_beat_next == ctx_last[read_slot_q]);
 
   always_ff @(posedge clk) begin
@@ -785,29 +797,31 @@ module fec_tx_tracker (
   // ==========================================================================
 
   logic first_next;
-  logic odd_idle;
   logic fill_known;
   logic fill_ahead;
   logic fill_single;
-  logic parity_wait;
+  logic parity_wait_idle;
+  logic parity_wait_last;
   logic tail_ok;
   logic slots_full;
-  logic peek;
   logic evict_next;
+  logic ready_idle;
+  logic ready_more;
+  logic ready_last;
   logic ready_next;
 
   assign first_next = accept ? in_tlast : first_q;
-  assign odd_idle   = accept && in_tlast && !beat_q[0];
 
   // A one-beat fragment gets the odd idle cycle, so only a longer fragment
   // that fills its block needs its fill known before its last beat.
-  assign fill_known  = t0_lookup ? t0_fill_hint_q : fragment_fill_q;
-  assign fill_ahead  = accept_keep && in_tlast && !first_q && fill_known;
-  assign fill_single = t0_lookup && t0_last_q && t0_fill_hint_q;
-  assign parity_wait = (queued_known_next != '0) || read_active_next || fill_ahead || fill_single || evict_q;
+  assign fill_known       = t0_lookup ? t0_fill_hint : fragment_fill_q;
+  assign fill_ahead       = !drop_q && !first_q && fill_known;
+  assign fill_single      = t0_lookup && t0_last_q && t0_fill_hint;
+  assign parity_wait_idle = (queued_known_next != '0) || read_active_next || fill_single || evict_q;
+  assign parity_wait_last = parity_wait_idle || fill_ahead;
 
   // tready rises with the last read of a readout already under way
-  assign tail_ok = !read_take && read_go_next && read_final_next && ((queued_known_next & ~(SLOTS'(1) << read_slot_q)) == '0) && !fill_ahead && !fill_single && (credit_next <= 3'd2);
+  assign tail_ok = !read_take && read_go_idle && read_final_next && ((queued_known_next & ~(SLOTS'(1) << read_slot_q)) == '0) && !fill_single && (credit_idle <= 3'd2);
 
   // all slots taken, counting an open that the lookup in T0 may make
   logic [SLOTS-1:0] taken;
@@ -826,22 +840,26 @@ module fec_tx_tracker (
 
   // With all slots taken the waiting tag is held while tready is low and
   // classified in the next cycle; a new block then evicts the oldest.
-  assign peek       = peek_valid_q && first_q && !accept;
-  assign evict_next = peek && slots_full && !parity_wait && !evict_q && may_open;
+  assign evict_next = !accept && peek_valid_q && first_q && slots_full && !parity_wait_idle && !evict_q && may_open;
 
+  // no beat accepted
   always_comb begin
-    if (!first_next) begin
-      ready_next = credit_ok;
-    end else if (odd_idle) begin
-      ready_next = 1'b0;
-    end else if (parity_wait) begin
-      ready_next = tail_ok;
+    if (!first_q) begin
+      ready_idle = credit_ok_idle;
+    end else if (parity_wait_idle) begin
+      ready_idle = tail_ok;
     end else if (slots_full) begin
-      ready_next = peek && credit_ok && !may_open;
+      ready_idle = peek_valid_q && credit_ok_idle && !may_open;
     end else begin
-      ready_next = credit_ok;
+      ready_idle = credit_ok_idle;
     end
   end
+
+  // A last beat with an odd beat count is followed by the idle cycle. After
+  // any last beat, parity or a full tracker holds tready low.
+  assign ready_more = credit_ok_accept;
+  assign ready_last = beat_q[0] && !parity_wait_last && !slots_full && credit_ok_accept;
+  assign ready_next = accept ? (in_tlast ? ready_last : ready_more) : ready_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -896,8 +914,8 @@ module fec_tx_tracker (
 
   // The current copy is always reported, so a commit never rewrites the
   // copy that a first beat on the port is being coded with.
-  assign coef_in_use[0] = !coef_current || ((ctx_open_q & ~ctx_copy) != '0) || (t0_lookup && !t0_copy_q);
-  assign coef_in_use[1] = coef_current || ((ctx_open_q & ctx_copy) != '0) || (t0_lookup && t0_copy_q);
+  assign coef_in_use[0] = !coef_current || ((ctx_open_q & ~ctx_copy) != '0) || (t0_lookup && !t0_copy);
+  assign coef_in_use[1] = coef_current || ((ctx_open_q & ctx_copy) != '0) || (t0_lookup && t0_copy);
 
   // ==========================================================================
   // Stage outputs
