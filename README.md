@@ -43,16 +43,16 @@ named; runs/ holds the flow records.
 | Rebuild lanes | 16 to 32 | 16 | bench, 56e980d | met |
 | Rebuild lane-cycles per fragment | at most 1024 | 1016 (63.5 x 16) | bench, 56e980d | met |
 | Cells, synthesized | about 50,000 | 56,017 | runs/lanes_16_vs_32.rst | near plan |
-| Placed setup slack at SS, 1.0 GHz | within about 5% of the period | -102 ps | runs/03_detailed_placement.rst | open |
+| Placed setup slack at SS, 1.0 GHz | within about 5% of the period | +64.1 ps, TNS 0 | run 06, runs/README.rst | met at placement |
 | Setup and hold, routed, SS and FF | no violation | not run | | open |
-| Port budgets (400/450/550 ps, 1.0 ns) | as locked | constraints hold them; early check passes | runs/03_detailed_placement.rst | open until routed |
+| Port budgets (400/450/550 ps, 1.0 ns) | as locked | in the SDC; `signoff run --early` passes | run 03, runs/03_detailed_placement.rst | open until routed |
 | Gated flops | at least 90% | 98.4% (synthesized netlist) | scripts/check_gated_flops.py | met on synthesis |
 | SLVT share | at most 32% of cells | 9.1% (synthesized netlist) | scripts/check_slvt_share.py | met on synthesis |
-| Starting utilization | 52% | see runs/ | runs/03_detailed_placement.rst | met |
+| Starting utilization, aspect | 52%, 1.25:1 | 52.2%, 218.75 x 174.69 um (1.252:1) | run 06 | met |
 | Static IR drop | 3% per rail | not run | | open |
 | Idle power | at most 15% of full load | not run | | open |
 | Quarter-load power, row one only | at most 40% of full load | not run | | open |
-| Scan chains | at most 500 flops each | 32 chains | runs/03_detailed_placement.rst | met at placement |
+| Scan chains | at most 500 flops, one domain each | 32 chains of 291 to 301 flops | run 06, scripts/check_floorplan.tcl | met at placement |
 
 ## Building and testing
 
