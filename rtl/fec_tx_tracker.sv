@@ -407,6 +407,11 @@ module fec_tx_tracker (
   assign close_known       = later_fill | (ctx_open_q & ctx_expire_q) | evict_close;
   assign queued_known_next = (ctx_queued_q | close_known) & ~free_set;
 
+  // one-beat fill in T0, from the hint
+  logic fill_single;
+
+  assign fill_single = t0_lookup && t0_last_q && t0_fill_hint;
+
   // clock-gate enable for everything a close can write
   assign close_pending = t0_valid_q || evict_q || ((ctx_open_q & ctx_expire_q) != '0);
 
@@ -542,14 +547,15 @@ module fec_tx_tracker (
   logic [1:0]                  reason_q [SLOTS];
   logic                        close_clock;
 
-  // a closing slot is younger than every queued one and than closing slots
-  // of lower number
+  // A closing slot is younger than every queued one. Of two closing slots a
+  // fill is older, because its last beat was accepted one cycle earlier,
+  // and otherwise the lower number is older.
   for (genvar i = 0; i < SLOTS; i++) begin : g_close_row
     for (genvar j = 0; j < SLOTS; j++) begin : g_close_column
       if (i == j) begin : g_self
         assign close_older_next[i][j] = !close_set[i] && close_older_q[i][j];
       end else begin : g_other
-        assign close_older_next[i][j] = close_set[j] ? (ctx_queued_q[i] || (close_set[i] && (i < j))) : (!close_set[i] && close_older_q[i][j]);
+        assign close_older_next[i][j] = close_set[j] ? (ctx_queued_q[i] || (close_set[i] && (fill_close[i] || (!fill_close[j] && (i < j))))) : (!close_set[i] && close_older_q[i][j]);
       end
     end
   end
@@ -708,8 +714,12 @@ module fec_tx_tracker (
   assign read_row_end = read_beat_q == ctx_last[read_slot_q];
   assign read_final   = (read_row_q || !ctx_row_two[read_slot_q]) && read_row_end;
   assign read_done    = read_go_q && read_final;
-  assign read_take    = (!read_active_q || read_done) && ((read_pool != '0) || (close_known != '0));
-  assign read_pick    = (read_pool != '0) ? lowest_slot(read_head) : lowest_slot(close_known);
+
+  // A readout starts on a close of this cycle only when no one-beat fill,
+  // which counts as the earlier close, joins the queue in the next cycle.
+  // Of the closes of this cycle a fill is read first.
+  assign read_take    = (!read_active_q || read_done) && ((read_pool != '0) || ((close_known != '0) && !fill_single));
+  assign read_pick    = (read_pool != '0) ? lowest_slot(read_head) : lowest_slot((later_fill != '0) ? later_fill : close_known);
 
   logic       read_active_next;
   logic       read_row_next;
@@ -778,7 +788,18 @@ module fec_tx_tracker (
   assign bank_busy_next  = t0_valid_q && (t0_beat_q[0] == read_beat_next[0]);
   assign read_go_idle    = read_active_next && first_q && !bank_busy_next && credit_ok_idle;
   assign read_go_next    = !accept && read_go_idle;
-  assign read_final_next = (read_row_next || !ctx_row_two[read_slot_q]) && (read_beat_next == ctx_last[read_slot_q]);
+  // A readout that starts now ends on its first read when the slot's parity
+  // is one beat. A later beat in T0 that still folds into a slot makes its
+  // parity longer, and comes before any read of that slot.
+  logic [SLOTS-1:0] growing;
+  logic [SLOTS-1:0] single_read;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_single
+    assign growing[s]     = t0_valid_q && !t0_first_q && fragment_fold_q && (fragment_slot_q == 2'(s));
+    assign single_read[s] = !ctx_row_two[s] && (ctx_last[s] == 5'd0) && !growing[s];
+  end
+
+  assign read_final_next = read_take ? ((single_read & (SLOTS'(1) << read_pick)) != '0) : ((read_row_next || !ctx_row_two[read_slot_q]) && (read_beat_next == ctx_last[read_slot_q]) && !growing[read_slot_q]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -799,7 +820,6 @@ module fec_tx_tracker (
   logic first_next;
   logic fill_known;
   logic fill_ahead;
-  logic fill_single;
   logic parity_wait_idle;
   logic parity_wait_last;
   logic tail_ok;
@@ -816,12 +836,15 @@ module fec_tx_tracker (
   // that fills its block needs its fill known before its last beat.
   assign fill_known       = t0_lookup ? t0_fill_hint : fragment_fill_q;
   assign fill_ahead       = !drop_q && !first_q && fill_known;
-  assign fill_single      = t0_lookup && t0_last_q && t0_fill_hint;
   assign parity_wait_idle = (queued_known_next != '0) || read_active_next || fill_single || evict_q;
   assign parity_wait_last = parity_wait_idle || fill_ahead;
 
-  // tready rises with the last read of a readout already under way
-  assign tail_ok = !read_take && read_go_idle && read_final_next && ((queued_known_next & ~(SLOTS'(1) << read_slot_q)) == '0) && !fill_single && (credit_idle <= 3'd2);
+  // tready rises with the last read, also when it is the first read of its
+  // readout, and only while no other slot waits to be read
+  logic queued_single;
+
+  assign queued_single = (queued_known_next & (queued_known_next - SLOTS'(1))) == '0;
+  assign tail_ok       = read_go_idle && read_final_next && queued_single && !fill_single && (credit_idle <= 3'd2);
 
   // all slots taken, counting an open that the lookup in T0 may make
   logic [SLOTS-1:0] taken;

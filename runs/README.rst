@@ -27,12 +27,14 @@ Run  Record                      Stage         WNS ps    TNS ns    Hold ps  Over
 04   04_routability.rst          detail place  +9.9      0         -0.2     651 (5.53%)      21,189      63,833
 05   04_routability.rst          detail place  +43.8     0         +2.4     not estimated    21,106      62,911
 06   04_routability.rst          detail place  +64.1     0         +2.5     not estimated    21,103      63,271
+07   05_global_route_probe.rst   global route  n/a       n/a       n/a      not converged    n/a         n/a
 ===  ==========================  ============  ========  ========  =======  ===============  ==========  ======
 
 Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
 placed without the routability loop, which gives the only overflow
 estimate. Run 06 is the committed settings on the latest RTL, with no
-endpoint under 50 ps of slack.
+endpoint under 50 ps of slack. Run 07 took run 06 through the stock tree
+and global route, which did not converge.
 The rebuild lane count was set from two syntheses of this flow, recorded in
 lanes_16_vs_32.rst. Area is the
 placed area of cells and SRAMs as report_design_area gives it, and the cell

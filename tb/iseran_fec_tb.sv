@@ -86,6 +86,7 @@ module iseran_fec_tb;
 
   typedef struct packed {
     logic          optional;
+    logic [31:0]   barrier;
     logic [63:0]   mark;
     logic          last;
     logic [31:0]   user;
@@ -185,6 +186,7 @@ module iseran_fec_tb;
     logic [31:0]  tag;
     logic [255:0] beats [$];
     longint       close_cycle;
+    bit           filled;
   endclass
 
   // Fragments that the block may send in any order among those that closed
@@ -762,6 +764,11 @@ module iseran_fec_tb;
   beat_t        tx_expect [$];
   ExpectedList  tx_parity = new();
 
+  // Parity queued by a fill leaves ahead of every data beat accepted after
+  // that fill, because tx_in_tready stays low until the parity run ends.
+  int           tx_fill_parity_queued = 0;
+  int           tx_fill_parity_sent = 0;
+
   bit           tx_capturing = 0;
   Capture       tx_capture;
   TxBlock       tx_capture_block;
@@ -817,6 +824,7 @@ module iseran_fec_tb;
     p.index = 14;
     p.close_cycle = cycle;
     p.tag = {4'b0000, cause != CLOSE_FILLED, 1'b0, 2'(block.h), 4'(block.coded.size()), 4'd14, 16'(block.id)};
+    p.filled = cause == CLOSE_FILLED;
     tx_parity.items.push_back(p);
     tx_count[TX_PARITY_SENT]++;
     if (block.h == 2) begin
@@ -825,9 +833,11 @@ module iseran_fec_tb;
       q.close_cycle = cycle;
       q.tag = p.tag;
       q.tag[19:16] = 4'd15;
+      q.filled = p.filled;
       tx_parity.items.push_back(q);
       tx_count[TX_PARITY_SENT]++;
     end
+    if (cause == CLOSE_FILLED) tx_fill_parity_queued += block.h;
   endfunction
 
   function automatic void tx_tick();
@@ -944,6 +954,7 @@ module iseran_fec_tb;
     end else begin
       tx_capture.beats.push_back(masked);
       expect_beat.optional = tx_capture_optional;
+      expect_beat.barrier = tx_fill_parity_queued;
       expect_beat.mark = ready_count[0];
       expect_beat.last = tx_in_tlast;
       expect_beat.keep = tx_in_tkeep;
@@ -985,6 +996,10 @@ module iseran_fec_tb;
   int           rx_optional_dropped = 0;
   beat_t        rx_expect [$];
   ExpectedList  rx_rebuild = new();
+
+  // block evicted by a first beat, which holds rx_in until its rebuild
+  int           rx_hold_id = -1;
+  longint       rx_hold_cycle = 0;
   SenderBlock   rx_sender [int];
 
   bit           rx_capturing = 0;
@@ -1144,10 +1159,19 @@ module iseran_fec_tb;
     end else if (is_newer(id, rx_high) || (in_window(id, rx_high) && !rx_closed_at.exists(id))) begin
       rx_capture_class = CLASS_NEW;
       if (rx_blocks.size() == 4) begin
+        RxBlock evicted;
+        int     rebuilt_before;
         foreach (rx_blocks[i]) begin
           if (rx_near_timeout(rx_blocks[i])) bench_timing($sformatf("RX eviction by %04h", id));
         end
-        rx_close(rx_blocks[0], CLOSE_EVICTED);
+        evicted = rx_blocks[0];
+        rebuilt_before = rx_rebuild.items.size();
+        rx_close(evicted, CLOSE_EVICTED);
+        // Judged only where the pass reads beyond its first output beat
+        if (rx_rebuild.items.size() > rebuilt_before && evicted.longest >= 4) begin
+          rx_hold_id = evicted.id;
+          rx_hold_cycle = cycle;
+        end
       end else if (rx_blocks.size() == 3 && cycle - rx_last_timeout <= GUARD) begin
         bench_timing($sformatf("RX open of %04h", id));
       end
@@ -1209,6 +1233,7 @@ module iseran_fec_tb;
     end else begin
       if (!rx_capture_parity) begin
         expect_beat.optional = rx_capture_optional;
+        expect_beat.barrier = '0;
         expect_beat.mark = ready_count[1];
         expect_beat.last = rx_in_tlast;
         expect_beat.keep = rx_in_tkeep;
@@ -1266,6 +1291,8 @@ module iseran_fec_tb;
     tx_drop = power_up ? 2 : 1;
     tx_expect.delete();
     tx_parity.items.delete();
+    tx_fill_parity_queued = 0;
+    tx_fill_parity_sent = 0;
     foreach (tx_count[i]) tx_count[i] = 0;
     tx_optional_dropped = 0;
 
@@ -1277,6 +1304,7 @@ module iseran_fec_tb;
     rx_drop = power_up ? 2 : 1;
     rx_expect.delete();
     rx_rebuild.items.delete();
+    rx_hold_id = -1;
     foreach (rx_count[i]) rx_count[i] = 0;
     rx_optional_dropped = 0;
 
@@ -1368,6 +1396,8 @@ module iseran_fec_tb;
       return;
     end
     expected = queue.pop_front();
+    if (s == 0 && int'(expected.barrier) > tx_fill_parity_sent)
+      fail($sformatf("tx_out data beat (tuser %08h) ahead of the parity of a block filled before it was accepted", user));
     if (!beat_matches(expected, data, keep, user, last)) begin
       if (expected.user != user)
         fail($sformatf("%s tuser %08h, expected %08h", out_name[s], user, expected.user));
@@ -1423,7 +1453,7 @@ module iseran_fec_tb;
     end
     first = frame_beat(0, tx_out_tuser, tx_out_tlast);
     if (first) begin
-      tx_out_is_parity = tx_out_tuser[19:16] >= 4'd14 && tx_out_tuser[25:24] != 2'b00;
+      tx_out_is_parity = tx_out_tuser[19:16] >= 4'd14 && tag_coded(tx_out_tuser);
       tx_out_parity = null;
       if (tx_out_is_parity) begin
         string problem;
@@ -1431,8 +1461,10 @@ module iseran_fec_tb;
         if (problem != "") fail({"tx_out parity: ", problem});
       end
     end
-    if (tx_out_is_parity) check_fragment_beat(0, tx_out_parity, tx_out_tdata, tx_out_tkeep, tx_out_tuser, tx_out_tlast);
-    else compare_data_beat(0, tx_expect, tx_optional_dropped, tx_out_tdata, tx_out_tkeep, tx_out_tuser,
+    if (tx_out_is_parity) begin
+      check_fragment_beat(0, tx_out_parity, tx_out_tdata, tx_out_tkeep, tx_out_tuser, tx_out_tlast);
+      if (tx_out_tlast && tx_out_parity != null && tx_out_parity.filled) tx_fill_parity_sent++;
+    end else compare_data_beat(0, tx_expect, tx_optional_dropped, tx_out_tdata, tx_out_tkeep, tx_out_tuser,
                            tx_out_tlast, tx_latency_max);
   endfunction
 
@@ -1577,6 +1609,25 @@ module iseran_fec_tb;
       end
     end
     rebuild_first = -1;
+  endfunction
+
+  // After a first beat that evicts a block with a loss, rx_in takes nothing
+  // until that block's rebuilt fragments start to leave.
+  function automatic void check_held_beat();
+    if (rx_hold_id < 0) return;
+    if (!core_rst_n) begin
+      rx_hold_id = -1;
+      return;
+    end
+    if (rx_rebuild_tvalid === 1'b1 && int'(rx_rebuild_tuser[15:0]) == rx_hold_id) begin
+      rx_hold_id = -1;
+      return;
+    end
+    if (rx_in_fire && cycle > rx_hold_cycle) begin
+      fail($sformatf("rx_in took a beat %0d cycles after a first beat evicted block %04h, before its rebuild",
+                     cycle - rx_hold_cycle, rx_hold_id));
+      rx_hold_id = -1;
+    end
   endfunction
 
   // ==========================================================================
@@ -1735,6 +1786,7 @@ module iseran_fec_tb;
     end
     if (core_rst_n) tx_offered_beat();
     if (tx_in_fire) tx_input_beat();
+    check_held_beat();
     if (rx_in_fire) rx_input_beat();
 
     check_protocol(0, tx_out_tvalid, tx_out_tready, tx_out_tdata, tx_out_tkeep, tx_out_tuser, tx_out_tlast);
@@ -2300,6 +2352,7 @@ module iseran_fec_tb;
 
   task automatic test_loss();
     SenderBlock block;
+    SenderBlock group [4];
     host_used = 1'b1;
     host_enable = 1'b1;
     host_percent = 50;
@@ -2325,6 +2378,144 @@ module iseran_fec_tb;
     rx_send_block(block, 16'h0009);
     block = make_block(16'h0505, 8, 2, '{256}, table_current[RX]);
     rx_send_block(block, 16'h8080);
+    wait_rx_closed();
+
+    // neighboring pairs lost across a block of 14, closed by a full tracker
+    for (int j = 1; j < 14; j++) begin
+      block = make_block(16'h0510 + j, 14, 2, '{32}, table_current[RX]);
+      rx_send_block(block, 16'(3) << (j - 1));
+    end
+    wait_rx_closed();
+
+    // four blocks that time out two cycles apart wait for the solver together
+    wait_cycles(20);
+    for (int b = 0; b < 4; b++) group[b] = make_block(16'h0520 + b, 2, 1, '{32, 1024}, table_current[RX]);
+    for (int b = 0; b < 4; b++) rx_send(group[b], 0);
+    for (int b = 0; b < 4; b++) rx_send(group[b], 14);
+    wait_rx_closed();
+
+    held_beat_scenarios();
+    early_pass_scenario(16'h0560, 0);
+    early_pass_scenario(16'h0570, 1);
+    solver_queue(16'h0580, 0);
+    solver_queue(16'h0590, 1);
+  endtask
+
+  // Blocks wait for the solver in an age order that differs from their
+  // context numbers. The first three contexts are filled and emptied so that
+  // the oldest lossy block sits in context 3, the next in context 2, and the
+  // last two in contexts 0 and 1 in the given order. The oldest has two
+  // passes, so that the others queue behind it.
+  task automatic solver_queue(int id, bit zero_first);
+    SenderBlock lossy [4];
+    SenderBlock filler [5];
+
+    wait_cycles(20);
+    lossy[0] = make_block(id, 3, 2, '{32, 1024, 1024}, table_current[RX]);
+    for (int b = 1; b < 4; b++) lossy[b] = make_block(id + b, 2, 1, '{32, 1024}, table_current[RX]);
+    for (int b = 0; b < 5; b++) filler[b] = make_block(id + 8 + b, 2, 1, '{32}, table_current[RX]);
+
+    for (int b = 0; b < 3; b++) rx_send(filler[b], 0);
+    rx_send(lossy[0], 0);
+    for (int b = 0; b < 3; b++) rx_send(filler[b], 1);
+    rx_send(filler[3], 0);
+    rx_send(filler[4], 0);
+    rx_send(lossy[1], 0);
+    rx_send(filler[3], 1);
+    rx_send(filler[4], 1);
+    if (zero_first) begin
+      rx_send(lossy[2], 0);
+      rx_send(lossy[3], 0);
+    end else begin
+      SenderBlock spacer;
+      spacer = make_block(id + 13, 2, 1, '{32}, table_current[RX]);
+      rx_send(spacer, 0);
+      rx_send(lossy[2], 0);
+      rx_send(spacer, 1);
+      rx_send(lossy[3], 0);
+    end
+    for (int b = 0; b < 4; b++) rx_send(lossy[b], 14);
+    rx_send(lossy[0], 15);
+    wait_rx_closed();
+  endtask
+
+  // Replays HOLD_IGNORES_PASS (rx_tracker model): blocks without parity time
+  // out while the pass of a block evicted by a held first beat reads. Then
+  // STRICT_BOUNDARY and NO_CLASSIFY_STALL: the evicting fragment has several
+  // beats, and the pass must start before its second beat is taken.
+  task automatic held_beat_scenarios();
+    SenderBlock oldest;
+    SenderBlock no_parity [3];
+    SenderBlock fifth;
+    SenderBlock rest [3];
+    RxBlock     opened;
+    int         waited;
+
+    wait_cycles(20);
+    oldest = make_block(16'h0530, 2, 1, '{32, 1024}, table_current[RX]);
+    rx_send(oldest, 0);
+    for (int b = 0; b < 3; b++) begin
+      no_parity[b] = make_block(16'h0531 + b, 2, 1, '{32}, table_current[RX]);
+      rx_send(no_parity[b], 0);
+    end
+    rx_send(oldest, 14);
+    fifth = make_block(16'h0534, 2, 1, '{64, 32}, table_current[RX]);
+
+    // the fifth block arrives 30 cycles before the second block times out
+    waited = 0;
+    do begin
+      @(sample_event);
+      opened = rx_find(16'h0531);
+      waited++;
+    end while (opened == null && waited < 2000);
+    if (opened == null) begin
+      fail("block 0531 never opened");
+      return;
+    end
+    while (cycle < opened.open_cycle + timeout_value[RX] - 32) @(sample_event);
+    if (rx_find(16'h0530) == null || !rx_source.idle()) fail("held-beat scenario lost its timing");
+    rx_send(fifth, 0);
+    rx_send(fifth, 14);
+    wait_rx_closed();
+
+    // a fragment of eight beats evicts a block whose rebuild is eight beats
+    oldest = make_block(16'h0538, 3, 2, '{256}, table_current[RX]);
+    rx_send_block(oldest, 16'h0002);
+    for (int b = 0; b < 3; b++) begin
+      rest[b] = make_block(16'h0539 + b, 2, 1, '{96}, table_current[RX]);
+      rx_send(rest[b], 0);
+    end
+    fifth = make_block(16'h053C, 2, 2, '{256, 200}, table_current[RX]);
+    rx_send(fifth, 0);
+    for (int b = 0; b < 3; b++) rx_send(rest[b], 1);
+    rx_send_block(fifth, 16'h0003);
+    wait_rx_closed();
+  endtask
+
+  // Replays EARLY_PASS (rx_bank model): a block with one loss and P times out
+  // right after the last beat of a one-beat fragment of another block, whose
+  // own rebuild later shows that beat's fold. The offset moves the stream by
+  // a cycle against the timeout.
+  task automatic early_pass_scenario(int id, int offset);
+    SenderBlock lossy;
+    SenderBlock stream;
+    RxBlock     opened;
+
+    lossy = make_block(id, 3, 1, '{64}, table_current[RX]);
+    stream = make_block(id + 1, 14, 1, '{32}, table_current[RX]);
+    rx_send(lossy, 0);
+    rx_send(lossy, 2);
+    rx_send(lossy, 14);
+    rx_send(stream, 0, 200);
+    wait_sources();
+    opened = rx_find(id);
+    if (opened == null) begin
+      fail($sformatf("block %04h never opened", id));
+      return;
+    end
+    while (cycle < opened.open_cycle + timeout_value[RX] - 12 - offset) @(sample_event);
+    for (int j = 1; j < 13; j++) rx_send(stream, j);
+    rx_send(stream, 14);
     wait_rx_closed();
   endtask
 
@@ -2479,6 +2670,254 @@ module iseran_fec_tb;
     rx_send(block, 0);
     wait_rx_closed();
     wait_tx_source();
+    tracker_sweeps();
+  endtask
+
+  // Window positions, tag fields, k at every value and the close order
+  task automatic tracker_sweeps();
+    int base;
+
+    drain();
+    set_timeout(TX, 0);
+    set_timeout(RX, 0);
+
+    // every window position, H moving by small steps and then by a far jump
+    history_sweep(16'h2240, 1);
+    history_sweep(16'h2300, 0);
+    history_sweep(16'h2371, 1);
+    history_steps(16'h3000);
+    for (int bit_index = 0; bit_index < 6; bit_index++) history_pattern(16'h3200 + 16'h80 * bit_index, bit_index);
+    base = 16'h3600;
+
+    // fields of tags that open nothing
+    tag_sweep(base);
+    base += 16'h0200;
+
+    // RX completion at every k, and with k lowered by parity
+    for (int k = 1; k <= 14; k++) begin
+      SenderBlock block;
+      block = make_block(base + k, k, 1, '{32}, table_current[RX]);
+      for (int j = 0; j < k; j++) rx_send(block, j);
+    end
+    for (int k = 1; k <= 12; k++) begin
+      SenderBlock block;
+      block = make_block(base + 16 + k, k + 2, 1, '{32}, table_current[RX], k);
+      rx_send(block, 14);
+      rx_send(block, k);
+      for (int j = 0; j < k; j++) rx_send(block, j);
+    end
+    wait_rx_closed();
+
+    close_order(base + 16'h40);
+    long_blocks(base + 16'h50);
+    tx_copies(base + 16'h60);
+    rx_copies(base + 16'h80);
+  endtask
+
+  // One fragment of k 1 for an ID on both inputs, which opens and closes a
+  // block inside the window and is late or uncoded once that block is closed
+  function automatic void probe(int id);
+    tx_send(id, 0, 1, 1, 32);
+    rx_send(make_block(id, 1, 1, '{32}, table_current[RX]), 0);
+  endfunction
+
+  // H steps by one over a whole window, then by two over the next two
+  // windows, whose skipped IDs still hold closed bits from the first. The
+  // skipped IDs are then opened from the top down.
+  task automatic history_steps(int base);
+    for (int i = 0; i < 64; i++) probe(base + i);
+    for (int i = 0; i < 64; i++) probe(base + i);
+    wait_sources();
+
+    for (int window = 1; window < 3; window++) begin
+      int first;
+      first = base + 64 * window;
+      for (int i = window - 1; i < 64; i += 2) probe(first + i);
+      wait_sources();
+      for (int i = (window == 1 ? 63 : 62); i >= 0; i -= 2) probe(first + i);
+      for (int i = 0; i < 64; i++) probe(first + i);
+      wait_sources();
+    end
+  endtask
+
+  // H at the top of the window, and the IDs whose position has the given bit
+  // clear closed through contexts. Every position is probed from the top down.
+  task automatic history_pattern(int base, int bit_index);
+    int ids [$];
+
+    probe(base + 63);
+    for (int i = 0; i < 63; i++) begin
+      if (!i[bit_index]) ids.push_back(base + i);
+    end
+    for (int g = 0; g < ids.size(); g += 4) begin
+      SenderBlock blocks [4];
+      for (int b = 0; b < 4 && g + b < ids.size(); b++) begin
+        tx_send(ids[g + b], 0, 2, 1, 32);
+        blocks[b] = make_block(ids[g + b], 2, 1, '{32}, table_current[RX]);
+        rx_send(blocks[b], 0);
+      end
+      for (int b = 0; b < 4 && g + b < ids.size(); b++) begin
+        tx_send(ids[g + b], 1, 2, 1, 32);
+        rx_send(blocks[b], 1);
+      end
+    end
+    wait_sources();
+    for (int i = 62; i >= 0; i--) probe(base + i);
+    wait_sources();
+  endtask
+
+  // Four blocks of k 8 and more open at once, in every context
+  task automatic long_blocks(int base);
+    int         counts [4] = '{14, 8, 13, 9};
+    SenderBlock blocks [4];
+
+    for (int b = 0; b < 4; b++) blocks[b] = make_block(base + 8 + b, counts[b], 1, '{32}, table_current[RX]);
+    for (int j = 0; j < 14; j++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (j < counts[b]) begin
+          tx_send(base + b, j, counts[b], 2, 32);
+          rx_send(blocks[b], j);
+        end
+      end
+    end
+    wait_sources();
+    drain();
+  endtask
+
+  // One TX block on the current copy and three on the copy that a commit
+  // loads, with fragments interleaved. The second round starts on the other
+  // copy.
+  task automatic tx_copies(int base);
+    for (int round = 0; round < 2; round++) begin
+      int id;
+      id = base + 8 * round;
+      tx_send(id, 0, 4, 2, 64);
+      wait_tx_source();
+      wait_cycles(10);
+      load_table(TX, random_table());
+      for (int b = 1; b < 4; b++) tx_send(id + b, 0, 4, 2, 64);
+      for (int j = 1; j < 4; j++) begin
+        for (int b = 0; b < 4; b++) tx_send(id + b, j, 4, 2, 64);
+      end
+      wait_tx_source();
+      drain();
+    end
+  endtask
+
+  // A commit waits for the copy of an open RX block. Three blocks open on
+  // the current copy and a fourth on the next table. A second commit then
+  // targets the first copy, two of the three blocks complete, and the one
+  // left open must still be solved with its own table. Each context is left
+  // open in turn, on each copy.
+  task automatic rx_copies(int base);
+    set_timeout(RX, 800);
+    for (int round = 0; round < 6; round++) begin
+      SenderBlock blocks [3];
+      SenderBlock newer;
+      int         left;
+      int         id;
+
+      id = base + 8 * round;
+      left = round / 2;
+      for (int b = 0; b < 3; b++) begin
+        blocks[b] = make_block(id + b, 3, 2, '{64}, table_current[RX]);
+        rx_send(blocks[b], 0);
+      end
+      wait_sources();
+      load_table(RX, random_table());
+      newer = make_block(id + 3, 2, 1, '{64}, table_current[RX]);
+      rx_send(newer, 0);
+      wait_sources();
+      write_table(RX, random_table());
+      commit(RX, 1'b0);
+      for (int b = 0; b < 3; b++) begin
+        if (b != left) begin
+          rx_send(blocks[b], 1);
+          rx_send(blocks[b], 2);
+        end
+      end
+      rx_send(blocks[left], 2);
+      rx_send(blocks[left], 15);
+      rx_send(newer, 1);
+      wait_rx_closed();
+      wait_commit(RX);
+      if (round % 2 == 0) load_table(RX, random_table());
+    end
+    set_timeout(RX, 0);
+  endtask
+
+  // Blocks of k 2 open and fill four at a time, on one parity of the IDs
+  // from base to base + 63 and then on the other, inside the window. First
+  // fragments of all 64 then find them closed.
+  task automatic history_sweep(int base, int first_parity);
+    SenderBlock blocks [64];
+
+    for (int pass = 0; pass < 2; pass++) begin
+      int ids [$];
+      for (int i = 0; i < 64; i++) begin
+        if (i % 2 == (pass == 0 ? first_parity : 1 - first_parity)) ids.push_back(base + i);
+      end
+      for (int g = 0; g < ids.size(); g += 4) begin
+        for (int b = g; b < g + 4 && b < ids.size(); b++) begin
+          tx_send(ids[b], 0, 2, 1, 32);
+          blocks[ids[b] - base] = make_block(ids[b], 2, 1, '{32}, table_current[RX]);
+          rx_send(blocks[ids[b] - base], 0);
+        end
+        for (int b = g; b < g + 4 && b < ids.size(); b++) begin
+          tx_send(ids[b], 1, 2, 1, 32);
+          rx_send(blocks[ids[b] - base], 1);
+        end
+      end
+      wait_sources();
+    end
+
+    for (int i = 0; i < 64; i++) begin
+      tx_send(base + i, 0, 2, 1, 32);
+      rx_send(blocks[i], 0);
+    end
+    wait_sources();
+  endtask
+
+  // Unknown IDs with every index against a spread of counts and rows
+  task automatic tag_sweep(int base);
+    int counts [7] = '{0, 1, 2, 7, 13, 14, 15};
+    int id;
+
+    id = base;
+    for (int index = 0; index < 16; index++) begin
+      foreach (counts[c]) begin
+        for (int rows = 0; rows < 4; rows++) begin
+          logic [31:0] tag;
+          tag = make_tag(id, index, counts[c], rows);
+          if (!(index == 0 && tag_coded(tag))) begin
+            tx_source.push(new_fragment(tag, 1 + (id % 40)), 0);
+            if (!tag_coded(tag)) rx_source.push(new_fragment(tag, 1 + (id % 40)), 0);
+          end
+          id++;
+        end
+      end
+    end
+    wait_sources();
+    drain();
+  endtask
+
+  // Parity of blocks that time out during a slow readout leaves in close
+  // order. The k 2 block fills and frees its context, which the last block
+  // takes, so that it closes after a block opened earlier in another context.
+  task automatic close_order(int base);
+    set_timeout(TX, 300);
+    tx_send(base, 0, 4, 2, 1024);
+    tx_send(base + 1, 0, 2, 1, 32, 4);
+    tx_send(base + 2, 0, 4, 1, 32, 12);
+    tx_send(base + 3, 0, 4, 1, 32, 12);
+    tx_send(base + 1, 1, 2, 1, 32);
+    tx_send(base + 4, 0, 4, 1, 32, 12);
+    wait_tx_source();
+    ready_percent[0] = 25;
+    while (tx_blocks.size() > 0) @(sample_event);
+    drain();
+    ready_percent[0] = 100;
+    set_timeout(TX, 0);
   endtask
 
   // ==========================================================================
@@ -2595,6 +3034,30 @@ module iseran_fec_tb;
     commit(TX);
     tx_block(16'h0731, 3, 2, '{300});
     wait_tx_source();
+    drain();
+
+    // Replays DMA_KEEPS_CUT (rx_tracker model): a core reset inside a rebuilt
+    // fragment ends it without tlast, and the next rebuild starts at beat 0.
+    ready_percent[2] = 30;
+    block = make_block(16'h0540, 3, 2, '{1024}, table_current[RX]);
+    rx_send_block(block, 16'h0002);
+    waited = 0;
+    while (!(out_busy[2] && out_beat[2] >= 4)) begin
+      @(sample_event);
+      waited++;
+      if (waited > 4000) begin
+        fail("rx_rebuild never reached the reset point");
+        break;
+      end
+    end
+    core_reset_assert();
+    wait_cycles(5);
+    core_reset_release();
+    ready_percent[2] = 100;
+    rx_send(make_block(16'h07F1, 1, 0, '{64}, table_current[RX]), 0);
+    block = make_block(16'h0541, 3, 2, '{1024}, table_current[RX]);
+    rx_send_block(block, 16'h0002);
+    wait_rx_closed();
   endtask
 
   // ==========================================================================
