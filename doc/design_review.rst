@@ -146,8 +146,9 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        burst leaves a gap of three cycles, and a block of k 8 and h 2 takes
        323 cycles for its 320 beats.
      - low
-     - ``tx_in_tready`` rises three cycles before the last parity beat, so the
-       320 beats leave in 320 cycles.
+     - ``tx_in_tready`` rises before the last parity beat, two cycles ahead
+       with the three-cycle TX data path, so the 320 beats leave in 320
+       cycles.
      - test=workload, tx_beats_per_cycle at least 1.0
    * - 13
      - A gated valid flop of a host stage keeps its value when the bus goes

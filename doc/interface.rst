@@ -183,7 +183,8 @@ A TX block closes on the first of the following events:
   block (eviction).
 
 On close, the block's parity is queued. Parity fragments leave in the order
-the blocks closed, P first and Q second when h is 2. Each parity fragment has
+the blocks closed, P first and Q second when h is 2. A block filled in the
+cycle before another block times out or is evicted counts as closed first. Each parity fragment has
 as many beats as the longest data fragment coded in the block, with ``tkeep``
 all ones. Its tag holds the block ID, index 14 or 15, the number of data
 fragments actually coded as count, h as rows, and flag 27 when the block

@@ -154,8 +154,9 @@ registers still hold the bytes of the previous beat.
 TX parity readout reads one bank per cycle, alternating even and odd, first
 row one and then row two, for the length of the longest fragment of the
 block. The TX input is stalled while parity is sent, because the output is
-busy. ``tx_in_tready`` rises again three cycles before the last parity beat,
-so that data follows parity without a gap.
+busy. ``tx_in_tready`` rises again two cycles before the last parity beat,
+which with the three-cycle TX data path lets data follow parity without a
+gap.
 
 RX rebuild reads also take whole bank cycles. The RX bank arbiter starts a
 rebuild pass only at a fragment boundary and stalls ``rx_in`` until the reads

@@ -23,9 +23,12 @@ ordering), `microarchitecture.rst`, `integration.rst` and
 ## Status
 
 The RTL, the testbench, the reference and protocol models, the constraints
-and the flow through placement are in place. The block is not signed off:
-clock tree, routing and the full sign-off run have not been run yet, and the
-rows marked open below are not met.
+and the flow through placement are in place, and placed timing at SS meets
+1.0 GHz. The block is not signed off: the clock tree, routing and the full
+sign-off run are not scripted yet, a probe of the stock global route did not
+converge (runs/05_global_route_probe.rst), and the rows marked open below
+are not met. signoff/pending lists one item: the locked cell count, which
+states twice the planned size.
 
 ## Targets
 
@@ -35,15 +38,16 @@ named; runs/ holds the flow records.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| TX throughput, workload | at least 1.0 beat/cycle | 1.000 | bench, 56e980d | met |
-| RX throughput, workload | at least 1.0 beat/cycle | 1.000 | bench, 56e980d | met |
-| TX data latency | at most 4 cycles | 3 | bench, 56e980d | met |
-| RX data latency | at most 4 cycles | 2 | bench, 56e980d | met |
-| Host-write bus latency | exactly 2 cycles | 2 | bench, 56e980d | met |
-| Rebuild lanes | 16 to 32 | 16 | bench, 56e980d | met |
-| Rebuild lane-cycles per fragment | at most 1024 | 1016 (63.5 x 16) | bench, 56e980d | met |
+| TX throughput, workload | at least 1.0 beat/cycle | 1.000 | bench, 2fd518c | met |
+| RX throughput, workload | at least 1.0 beat/cycle | 1.000 | bench, 2fd518c | met |
+| TX data latency | at most 4 cycles | 3 | bench, 2fd518c | met |
+| RX data latency | at most 4 cycles | 2 | bench, 2fd518c | met |
+| Host-write bus latency | exactly 2 cycles | 2 | bench, 2fd518c | met |
+| Rebuild lanes | 16 to 32 | 16 | bench, 2fd518c | met |
+| Rebuild lane-cycles per fragment | at most 1024 | 1016 (63.5 x 16) | bench, 2fd518c | met |
+| Mutants caught (seed 1) | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | mutants, 2fd518c | met |
 | Cells, synthesized | about 50,000 | 56,017 | runs/lanes_16_vs_32.rst | near plan |
-| Placed setup slack at SS, 1.0 GHz | within about 5% of the period | +64.1 ps, TNS 0 | run 06, runs/README.rst | met at placement |
+| Placed setup slack at SS, 1.0 GHz | within about 5% of the period | +64.1 ps, TNS 0 | run 06 (RTL of fc8c36d), runs/README.rst | met at placement |
 | Setup and hold, routed, SS and FF | no violation | not run | | open |
 | Port budgets (400/450/550 ps, 1.0 ns) | as locked | in the SDC; `signoff run --early` passes | run 03, runs/03_detailed_placement.rst | open until routed |
 | Gated flops | at least 90% | 98.4% (synthesized netlist) | scripts/check_gated_flops.py | met on synthesis |
