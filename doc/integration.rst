@@ -211,21 +211,57 @@ of section 3.1.
 4.3 Scan shift mode
 -------------------
 
-In mode ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are
-held at 1, and every path from an input port or to an output port is bounded
-to 2.5 ns inside the block. The shift SDC sets no external delay, so hold at
-the ports is not checked in this mode. A tester that launches ``scan_in`` on
-the falling edge of the shift clock at the pins keeps 5 ns on each side of
-the sampling edge, far more than the 2.5 ns bound and the insertion delays
-of section 3.2.
+In mode ``shift`` both clocks run at 10 ns, and ``scan_en`` and ``test_mode``
+are held at 1. The specification gives the scan ports no budget in this
+mode, so the block states its own. The NIC may use 7.5 ns of the shift cycle
+outside the pins on each side of a chain, and the block keeps the remaining
+2.5 ns, the bound that it also keeps on its data ports in this mode. The
+delays count from the mean clock arrival at the flops of the chain's clock,
+as in section 4.1, and chains 0 and 1 hold the cfg_clk flops (section 12).
+They are given in the following table.
 
-OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1, so in this mode it leaves the paths from the flops behind the gates
-untimed. Read back with the shift SDC and the SS parasitics, run 20 gives
-setup 1,991.5 ps as sign-off, but hold 27.7 ps against sign-off's 4.0 ps,
-whose worst path (a counter flop to ``u_regs.axil_rdata[25]``) OpenSTA does
-not find. Shift-mode hold inside the block is therefore sign-off's figure,
-not the top level's.
+==================  ========  ============  ============  ===============
+Ports               Clock     External max  External min  Internal budget
+==================  ========  ============  ============  ===============
+``scan_in[1:0]``    cfg_clk   7.5 ns        0             2.47 ns
+``scan_in[31:2]``   core_clk  7.5 ns        0             2.47 ns
+``scan_out[1:0]``   cfg_clk   7.5 ns        0             2.47 ns
+``scan_out[31:2]``  core_clk  7.5 ns        0             2.47 ns
+==================  ========  ============  ============  ===============
+
+A scan input must therefore reach its pin within 7.5 ns after the shift edge
+and must not change before the edge. A scan output is valid 2.47 ns after
+the edge and does not change before it. A NIC scan flop on the same shift
+clock, balanced to the block's insertion delay (section 3.2), meets the
+least delay with its own clock-to-output. The data ports have no external
+delay in this mode, and every path from or to them is bounded to 2.5 ns
+inside the block.
+
+Run 20's routed block was timed under these constraints by the sign-off
+command's timing checks, with extracted parasitics and 5% derates. The
+slacks at the scan ports are given in the following table. The hold slack
+of ``scan_in[13]`` at FF, 0.4 ps, is the least hold slack of the block in
+either mode.
+
+======  =============  ============  ==============  =============
+Corner  scan_in setup  scan_in hold  scan_out setup  scan_out hold
+======  =============  ============  ==============  =============
+SS      2,212.8 ps     8.2 ps        2,174.3 ps      138.1 ps
+TT      2,275.8 ps     4.8 ps        2,255.0 ps      92.0 ps
+FF      2,311.2 ps     0.4 ps        2,301.5 ps      65.1 ps
+======  =============  ============  ==============  =============
+
+OpenSTA cannot resolve the condition on the CLK to GCLK arc of an ASAP7 clock
+gate whose test enable is held at 1, and passes no clock edge through it.
+In this mode the flops behind the gates would lose their clock. The
+sign-off command reads the sequential libraries with that one
+condition removed, and the NIC must do the same to time the block flat in
+mode shift (``make handoff-seq`` writes such copies). Read back so with the
+shift SDC and the SPEF of each corner, run 20 gives sign-off's worst setup
+at every corner (1,991.5 ps at SS) and its worst hold at SS and TT (4.0 and
+4.2 ps). At FF it reads 0.1 ps, against sign-off's 0.4 ps. The handed-off
+SDC names one reference register for both corners, whereas sign-off picks
+the register nearest the mean at each corner alone.
 
 5. Timing views
 ===============
@@ -283,6 +319,49 @@ hold arcs are checks, which a cell-delay derate leaves alone. The NIC must
 add the amounts above to its setup and hold margins on the block's inputs,
 or time the ports flat. The final check of every port path is flat timing of
 the NIC with the block's netlist and SPEF and the block's own SDC.
+
+5.3 Shift-mode views
+--------------------
+
+Each corner also has a late and an early view of mode shift
+(``iseran_fec_shift_ss.lib`` and ``iseran_fec_shift_ss_early.lib``), written
+in the same way from the shift SDC of section 4.3, with the sequential
+libraries read without the clock gate condition. They carry the setup and
+hold arcs of every ``scan_in`` to the clock of its chain and the
+clock-to-output arcs of every ``scan_out``, so the NIC can time its chains
+through the four instances without the block's netlist. In run 20 the
+early view moves the 64 clock-to-output tables of the scan outputs, up to
+24.0 ps earlier at SS, 16.6 ps at TT and 12.8 ps at FF. The data ports keep
+the arcs of the functional views, since the timer checks the D pins of the
+scan flops in this mode too, and the reset pins gain 11 combinational arcs
+to outputs through the reset bypass that ``test_mode`` selects. The 2.5 ns
+bound of the data ports is not part of the views. The NIC reads the shift
+views in place of the functional ones when it times mode shift:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max iseran_fec_shift_ss.lib
+   read_liberty -corner ss -min iseran_fec_shift_ss_early.lib
+
+``make handoff-compare`` times the scan ports of these views against the
+flat block in the same way as in section 5.2. No scan port of the model is
+more than 1.0 ps more optimistic than the flat block without derates
+(``scan_out[23]`` at SS). The binding figures of the model, counted from the
+clock edge at the block's pin, are given in the following table (run 20,
+in ps).
+
+===========================  ==========  ==========  ==========
+Check                        SS          TT          FF
+===========================  ==========  ==========  ==========
+``scan_in`` setup            -136.7      -101.7      -80.6
+``scan_in`` hold             305.1       222.5       180.8
+``scan_out``, latest         624.9       463.1       369.7
+``scan_out``, earliest       485.3       354.9       279.7
+===========================  ==========  ==========  ==========
+
+The model leaves out the 5% derates, which amount to 20 to 32 ps at SS,
+15 to 24 ps at TT and 12 to 19 ps at FF on these figures. The NIC adds them
+to its margins as in section 5.2.
 
 6. Resets
 =========
@@ -492,17 +571,17 @@ is not part of the specification.
 reads each back with the tool that the NIC uses. The views are given in the
 following table.
 
-============  ================================================================  =========================
+============  ================================================================  ================================
 View          Contents                                                          Corners and modes
-============  ================================================================  =========================
+============  ================================================================  ================================
 GDS           final layout, the SRAMs as empty cells                            read back in KLayout
 LEF abstract  outline, pins by edge and layer, obstructions, supply pins        read back in OpenROAD
-Liberty       timing model of the ports, late and early view (section 5)        SS, TT and FF
+Liberty       timing model of the ports, late and early view (section 5)        SS, TT and FF in func and shift
 netlist       final Verilog netlist with the scan chains, no physical cells     linked in OpenSTA
 SPEF          parasitics extracted from the routed block                        SS, TT and FF
 SDC           the block's constraints, resolved, in ps                          func and shift
-reports       power at three loads, gated-flop share, model against flat        SS; SS, TT and FF
-============  ================================================================  =========================
+reports       power at three loads, gated-flop share, model against flat        SS; SS, TT and FF in both modes
+============  ================================================================  ================================
 
 The platform has one set of extraction rules, so the three SPEF files hold
 the same extraction under the name of each corner. Read back in OpenSTA, the
@@ -512,7 +591,11 @@ sign-off's +21.3 ps, hold +1.1 ps at FF, +4.2 ps at TT and +4.0 ps at SS,
 as sign-off), and no driver with a load is left without parasitics. In mode
 func, ``scan_out`` has no delay in the SDC: ``test_mode`` at 0 holds it low,
 which OpenSTA's constant propagation shows, and the check of the views
-accepts a port so held and no other. ``MANIFEST.txt`` lists
+accepts a port so held and no other. The check also requires of each
+shift-mode view the setup and hold arcs of every ``scan_in`` and the
+clock-to-output arc of every ``scan_out``, each on the clock that the shift
+SDC gives its chain, and of the shift SDC a maximum and a minimum delay on
+every scan port and no other bound. ``MANIFEST.txt`` lists
 every file with its size and SHA-256, the flow variant, database and commit
 that made it. It is written only once every view has been read back.
 

@@ -13,29 +13,35 @@ HANDOFF_MODES   ?= func shift
 # database are built with HANDOFF_SOURCE set and HANDOFF_FLOW left empty.
 HANDOFF_FLOW    ?= gds
 
-HANDOFF_WORK     = $(HANDOFF_DIR)/work
-HANDOFF_FUNC_SDC = flow/constraints/iseran_fec.func.sdc
-HANDOFF_SDCS     = $(addprefix flow/constraints/iseran_fec.,common.sdc ports.sdc)
-HANDOFF_RCX      = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_WORK      = $(HANDOFF_DIR)/work
+HANDOFF_FUNC_SDC  = flow/constraints/iseran_fec.func.sdc
+HANDOFF_SHIFT_SDC = flow/constraints/iseran_fec.shift.sdc
+HANDOFF_SDCS      = $(addprefix flow/constraints/iseran_fec.,common.sdc ports.sdc)
+HANDOFF_RCX       = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_SEQ_DIR   = $(HANDOFF_WORK)/liberty
 
-HANDOFF_NETLIST  = $(HANDOFF_DIR)/iseran_fec.v
-HANDOFF_LEF      = $(HANDOFF_DIR)/iseran_fec.lef
-HANDOFF_SDC      = $(HANDOFF_DIR)/iseran_fec_func.sdc
-HANDOFF_MODE_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/iseran_fec_$(mode).sdc)
-HANDOFF_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iseran_fec_$(corner).lib)
-HANDOFF_EARLY    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iseran_fec_$(corner)_early.lib)
-HANDOFF_SPEFS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iseran_fec_$(corner).spef)
-HANDOFF_VIEWS    = $(HANDOFF_DIR)/iseran_fec.gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_EARLY) $(HANDOFF_NETLIST) \
-                   $(HANDOFF_SPEFS) $(HANDOFF_MODE_SDC)
+HANDOFF_NETLIST       = $(HANDOFF_DIR)/iseran_fec.v
+HANDOFF_LEF           = $(HANDOFF_DIR)/iseran_fec.lef
+HANDOFF_SDC           = $(HANDOFF_DIR)/iseran_fec_func.sdc
+HANDOFF_MODE_SDC      = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/iseran_fec_$(mode).sdc)
+HANDOFF_LIBS          = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iseran_fec_$(corner).lib)
+HANDOFF_EARLY         = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iseran_fec_$(corner)_early.lib)
+HANDOFF_SHIFT_LIBS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iseran_fec_shift_$(corner).lib)
+HANDOFF_SHIFT_EARLY   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iseran_fec_shift_$(corner)_early.lib)
+HANDOFF_SPEFS         = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iseran_fec_$(corner).spef)
+HANDOFF_VIEWS         = $(HANDOFF_DIR)/iseran_fec.gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_EARLY) \
+                        $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SHIFT_EARLY) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_MODE_SDC)
 
-HANDOFF_POWER    = $(HANDOFF_DIR)/iseran_fec_power.rpt
-HANDOFF_GATED    = $(HANDOFF_DIR)/iseran_fec_gated.rpt
-HANDOFF_COMPARE  = $(HANDOFF_DIR)/iseran_fec_model_vs_flat.rpt
-HANDOFF_READBACK = $(HANDOFF_DIR)/iseran_fec_readback.rpt
-HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.txt
+HANDOFF_POWER         = $(HANDOFF_DIR)/iseran_fec_power.rpt
+HANDOFF_GATED         = $(HANDOFF_DIR)/iseran_fec_gated.rpt
+HANDOFF_COMPARE       = $(HANDOFF_DIR)/iseran_fec_model_vs_flat.rpt
+HANDOFF_SHIFT_COMPARE = $(HANDOFF_DIR)/iseran_fec_shift_model_vs_flat.rpt
+HANDOFF_READBACK      = $(HANDOFF_DIR)/iseran_fec_readback.rpt
+HANDOFF_MANIFEST      = $(HANDOFF_DIR)/MANIFEST.txt
 
 HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
-  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_FUNC_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_RCX_RULES=$(HANDOFF_RCX)
+  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_FUNC_SDC=$(HANDOFF_FUNC_SDC) HANDOFF_SHIFT_SDC=$(HANDOFF_SHIFT_SDC) \
+  HANDOFF_SEQ_DIR=$(HANDOFF_SEQ_DIR) HANDOFF_RCX_RULES=$(HANDOFF_RCX)
 
 # A view whose session fails is removed, so that the next make does not take
 # it as built.
@@ -51,7 +57,7 @@ define handoff_session
 endef
 
 .PHONY: handoff handoff-views handoff-gds handoff-netlist handoff-sdc handoff-lef handoff-spef \
-        handoff-lib handoff-check handoff-readback handoff-readback-sdc handoff-check-fails \
+        handoff-lib handoff-seq handoff-check handoff-readback handoff-readback-sdc handoff-check-fails \
         handoff-reports handoff-power handoff-gated handoff-compare handoff-manifest handoff-excerpts
 
 handoff: $(HANDOFF_FLOW)
@@ -100,19 +106,41 @@ $(HANDOFF_WORK)/iseran_fec.spef: $(HANDOFF_ODB) flow/handoff_spef.tcl
 $(HANDOFF_DIR)/iseran_fec_%.spef: $(HANDOFF_WORK)/iseran_fec.spef
 	cp $< $@
 
-# Each corner is written in a session of its own, its late view (setup) and
-# its early view (hold) together.
-handoff-lib: $(HANDOFF_LIBS) $(HANDOFF_EARLY)
+# Each mode and corner is written in a session of its own, its late view
+# (setup) and its early view (hold) together.
+handoff-lib: $(HANDOFF_LIBS) $(HANDOFF_EARLY) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SHIFT_EARLY)
 
 .SECONDARY: $(HANDOFF_SPEFS)
 
 $(HANDOFF_DIR)/iseran_fec_%.lib $(HANDOFF_DIR)/iseran_fec_%_early.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/iseran_fec_%.spef flow/handoff_liberty.tcl $(HANDOFF_FUNC_SDC) $(HANDOFF_SDCS)
-	$(call handoff_session,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/liberty_$*.log,HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/iseran_fec_$*.spef)
+	$(call handoff_session,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/liberty_$*.log,HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/iseran_fec_$*.spef)
+
+# OpenSTA cannot resolve the condition on the CLK to GCLK arc of ASAP7's
+# clock gates, ENA + !ENA SE, while SE is held at 1 and ENA is free, and
+# stops the clock at every gate in shift mode. Shift-mode sessions read the
+# sequential libraries from copies without that condition on the arc, which
+# is how the sign-off command reads them.
+HANDOFF_SEQ_LIBS = $(foreach tag,SS FF TT,$(foreach vt,LVT RVT SLVT,$(HANDOFF_SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
+
+handoff-seq: $(HANDOFF_SEQ_LIBS)
+
+$(HANDOFF_SEQ_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed '/^ *timing_type : combinational_\(rise\|fall\);$$/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}' $< > $@.part; \
+	removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.part) )); \
+	echo "$(notdir $@): $$removed clock gate arc conditions removed"; \
+	if [ $$removed -eq 0 ]; then echo "FAIL handoff: $< has no clock gate arc condition to remove"; rm -f $@.part; exit 1; fi; \
+	mv $@.part $@
+
+# Make takes the rule with the shorter stem, so the shift views do not fall
+# to the functional rule above.
+$(HANDOFF_DIR)/iseran_fec_shift_%.lib $(HANDOFF_DIR)/iseran_fec_shift_%_early.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/iseran_fec_%.spef flow/handoff_liberty.tcl $(HANDOFF_SHIFT_SDC) $(HANDOFF_SDCS) $(HANDOFF_SEQ_LIBS)
+	$(call handoff_session,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/liberty_shift_$*.log,HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/iseran_fec_$*.spef)
 
 # One SDC for each mode
 handoff-sdc: $(HANDOFF_MODE_SDC)
 
-$(HANDOFF_DIR)/iseran_fec_%.sdc: $(HANDOFF_ODB) $(HANDOFF_DIR)/iseran_fec_ss.spef flow/handoff_sdc.tcl flow/constraints/iseran_fec.%.sdc $(HANDOFF_SDCS)
+$(HANDOFF_DIR)/iseran_fec_%.sdc: $(HANDOFF_ODB) $(HANDOFF_DIR)/iseran_fec_ss.spef flow/handoff_sdc.tcl flow/constraints/iseran_fec.%.sdc $(HANDOFF_SDCS) | handoff-seq
 	$(call handoff_session,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log,HANDOFF_MODE=$* HANDOFF_SPEF=$(HANDOFF_DIR)/iseran_fec_ss.spef)
 
 # ============================================================================
@@ -124,7 +152,8 @@ HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/iseran_fec.model_$(firstword $(HANDOFF_CORNE
 
 # The views against the netlist, by their text
 # A port that a mode's case analysis holds constant (scan_out in mode func)
-# needs no delay there: OpenSTA lists such ports first.
+# needs no delay there: OpenSTA lists such ports first. The shift views must
+# carry the scan arcs, each on the clock that the shift SDC gives its chain.
 handoff-check:
 	@mkdir -p $(HANDOFF_WORK)
 	@for sdc in $(HANDOFF_MODE_SDC) $(HANDOFF_MODEL_SDC); do \
@@ -138,21 +167,26 @@ handoff-check:
 	  $(foreach sdc,$(HANDOFF_MODE_SDC),--sdc $(sdc) --held $(sdc)=$(HANDOFF_WORK)/held_$(basename $(notdir $(sdc))).txt) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_DIR)/iseran_fec_$(corner).lib \
 	    --liberty $(HANDOFF_DIR)/iseran_fec_$(corner)_early.lib \
+	    --shift-liberty $(HANDOFF_DIR)/iseran_fec_shift_$(corner).lib \
+	    --shift-liberty $(HANDOFF_DIR)/iseran_fec_shift_$(corner)_early.lib \
 	    --spef $(HANDOFF_DIR)/iseran_fec_$(corner).spef) \
 	  --model-sdc $(HANDOFF_MODEL_SDC) --held $(HANDOFF_MODEL_SDC)=$(HANDOFF_WORK)/held_$(basename $(notdir $(HANDOFF_MODEL_SDC))).txt \
+	  --shift-sdc $(HANDOFF_DIR)/iseran_fec_shift.sdc \
 	  > $(HANDOFF_WORK)/check.log; \
 	  status=$$?; cut -c1-200 $(HANDOFF_WORK)/check.log; exit $$status
 
 # The SDC of one mode on the netlist, with the SPEF of each corner named in
 # HANDOFF_READBACK_SPEFS. A name that matches nothing only warns in OpenSTA,
-# so the log is searched for it.
+# so the log is searched for it. HANDOFF_READBACK_SEQ names the folder of
+# the sequential libraries, the condition-free copies in shift mode.
 HANDOFF_READBACK_LOG   ?= $(HANDOFF_WORK)/readback_func.log
 HANDOFF_READBACK_SPEFS ?= $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/iseran_fec_$(corner).spef)
+HANDOFF_READBACK_SEQ   ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 handoff-readback-sdc:
 	@mkdir -p $(HANDOFF_WORK)
 	@FLOW_HOME=$(FLOW_HOME) HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SDC=$(HANDOFF_SDC) \
-	  HANDOFF_SPEFS="$(HANDOFF_READBACK_SPEFS)" \
+	  HANDOFF_SPEFS="$(HANDOFF_READBACK_SPEFS)" HANDOFF_SEQ_DIR=$(HANDOFF_READBACK_SEQ) \
 	  sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff_readback.tcl > $(HANDOFF_READBACK_LOG) 2>&1; \
 	status=$$?; \
 	grep -E "^(ERROR|readback)" $(HANDOFF_READBACK_LOG); \
@@ -164,18 +198,18 @@ handoff-readback-sdc:
 # Each view by the tool that the top level reads it with: LEF and Liberty
 # in OpenROAD, the netlist with each mode's SDC and each corner's SPEF in
 # OpenSTA, the GDS in KLayout. The report keeps every summary line.
-handoff-readback:
+handoff-readback: handoff-seq
 	@mkdir -p $(HANDOFF_WORK)
 	@status=0; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
-	FLOW_HOME=$(FLOW_HOME) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_LIBS="$(HANDOFF_LIBS) $(HANDOFF_EARLY)" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS) $(HANDOFF_EARLY) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SHIFT_EARLY)" \
 	  $(OPENROAD) flow/handoff_readback_abstract.tcl > $(HANDOFF_WORK)/readback_abstract.log 2>&1 || status=1; \
 	grep -E "^(ERROR|readback)" $(HANDOFF_WORK)/readback_abstract.log; \
 	$(MAKE) --no-print-directory handoff-readback-sdc HANDOFF_SDC=$(HANDOFF_DIR)/iseran_fec_func.sdc \
 	  HANDOFF_READBACK_LOG=$(HANDOFF_WORK)/readback_func.log || status=1; \
 	$(MAKE) --no-print-directory handoff-readback-sdc HANDOFF_SDC=$(HANDOFF_DIR)/iseran_fec_shift.sdc \
-	  HANDOFF_READBACK_LOG=$(HANDOFF_WORK)/readback_shift.log \
-	  HANDOFF_READBACK_SPEFS="ss $(HANDOFF_DIR)/iseran_fec_ss.spef" || status=1; \
+	  HANDOFF_READBACK_LOG=$(HANDOFF_WORK)/readback_shift.log HANDOFF_READBACK_SEQ=$(HANDOFF_SEQ_DIR) || status=1; \
 	klayout -b -r flow/handoff_gds.py -rd gds=$(HANDOFF_DIR)/iseran_fec.gds -rd lef=$(HANDOFF_LEF) \
 	  > $(HANDOFF_WORK)/readback_gds.log 2>&1 || status=1; \
 	cat $(HANDOFF_WORK)/readback_gds.log; \
@@ -217,21 +251,34 @@ $(HANDOFF_GATED): $(HANDOFF_NETLIST)
 	if [ $$status -eq 0 ]; then cp $(HANDOFF_WORK)/gated.log $@; fi; exit $$status
 
 # Port timing of each corner's Liberty model against the flat block with the
-# same corner's parasitics, one session for each
-handoff-compare: $(HANDOFF_COMPARE)
+# same corner's parasitics, one session for each, in each mode
+handoff-compare: $(HANDOFF_COMPARE) $(HANDOFF_SHIFT_COMPARE)
 
 HANDOFF_COMPARE_PARTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,model flat,$(HANDOFF_WORK)/compare_$(corner)_$(view).txt))
 
 $(HANDOFF_COMPARE): $(HANDOFF_COMPARE_PARTS) flow/handoff_compare.py
-	@python3 flow/handoff_compare.py --work $(HANDOFF_WORK) --dir $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) \
+	@python3 flow/handoff_compare.py --mode func --work $(HANDOFF_WORK) --dir $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) \
 	  > $(HANDOFF_WORK)/compare.rpt; status=$$?; cat $(HANDOFF_WORK)/compare.rpt; \
 	if [ $$status -eq 0 ]; then cp $(HANDOFF_WORK)/compare.rpt $@; fi; exit $$status
 
 $(HANDOFF_WORK)/compare_%_model.txt: $(HANDOFF_DIR)/iseran_fec_%.lib $(HANDOFF_DIR)/iseran_fec_%_early.lib $(HANDOFF_LEF) $(HANDOFF_NETLIST) flow/handoff_compare.tcl
-	$(call handoff_session,flow/handoff_compare.tcl,$(HANDOFF_WORK)/compare_$*_model.log,HANDOFF_CORNER=$* HANDOFF_VIEW=model)
+	$(call handoff_session,flow/handoff_compare.tcl,$(HANDOFF_WORK)/compare_$*_model.log,HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_VIEW=model)
 
 $(HANDOFF_WORK)/compare_%_flat.txt: $(HANDOFF_DIR)/iseran_fec_%.spef $(HANDOFF_DIR)/iseran_fec_%.lib $(HANDOFF_NETLIST) flow/handoff_compare.tcl
-	$(call handoff_session,flow/handoff_compare.tcl,$(HANDOFF_WORK)/compare_$*_flat.log,HANDOFF_CORNER=$* HANDOFF_VIEW=flat)
+	$(call handoff_session,flow/handoff_compare.tcl,$(HANDOFF_WORK)/compare_$*_flat.log,HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_VIEW=flat)
+
+HANDOFF_SHIFT_COMPARE_PARTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,model flat,$(HANDOFF_WORK)/compare_shift_$(corner)_$(view).txt))
+
+$(HANDOFF_SHIFT_COMPARE): $(HANDOFF_SHIFT_COMPARE_PARTS) flow/handoff_compare.py
+	@python3 flow/handoff_compare.py --mode shift --work $(HANDOFF_WORK) --dir $(HANDOFF_DIR) --corners $(HANDOFF_CORNERS) \
+	  > $(HANDOFF_WORK)/compare_shift.rpt; status=$$?; cat $(HANDOFF_WORK)/compare_shift.rpt; \
+	if [ $$status -eq 0 ]; then cp $(HANDOFF_WORK)/compare_shift.rpt $@; fi; exit $$status
+
+$(HANDOFF_WORK)/compare_shift_%_model.txt: $(HANDOFF_DIR)/iseran_fec_shift_%.lib $(HANDOFF_DIR)/iseran_fec_shift_%_early.lib $(HANDOFF_LEF) $(HANDOFF_NETLIST) flow/handoff_compare.tcl
+	$(call handoff_session,flow/handoff_compare.tcl,$(HANDOFF_WORK)/compare_shift_$*_model.log,HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_VIEW=model)
+
+$(HANDOFF_WORK)/compare_shift_%_flat.txt: $(HANDOFF_DIR)/iseran_fec_%.spef $(HANDOFF_DIR)/iseran_fec_shift_%.lib $(HANDOFF_NETLIST) flow/handoff_compare.tcl $(HANDOFF_SEQ_LIBS)
+	$(call handoff_session,flow/handoff_compare.tcl,$(HANDOFF_WORK)/compare_shift_$*_flat.log,HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_VIEW=flat)
 
 # ============================================================================
 # Manifest and excerpts
@@ -239,7 +286,7 @@ $(HANDOFF_WORK)/compare_%_flat.txt: $(HANDOFF_DIR)/iseran_fec_%.spef $(HANDOFF_D
 
 handoff-manifest:
 	python3 flow/handoff_manifest.py $(HANDOFF_VIEWS) $(HANDOFF_POWER) $(HANDOFF_GATED) $(HANDOFF_COMPARE) \
-	  $(HANDOFF_READBACK) --database $(HANDOFF_ODB) --output $(HANDOFF_MANIFEST)
+	  $(HANDOFF_SHIFT_COMPARE) $(HANDOFF_READBACK) --database $(HANDOFF_ODB) --output $(HANDOFF_MANIFEST)
 
 # Short excerpts of the power and gated-flop reports for runs/, each headed
 # by the run that the manifest names. Run on the final build only.
@@ -274,7 +321,8 @@ handoff-check-fails: handoff-netlist handoff-lef handoff-lib handoff-spef handof
 	    held="--held $(HANDOFF_MODEL_SDC)=$(HANDOFF_WORK)/held_$(basename $(notdir $(HANDOFF_MODEL_SDC))).txt"; \
 	    if [ "$$view" = sdc ]; then held="$$held --held $$bad=$(HANDOFF_WORK)/held_$${good%.sdc}.txt"; fi; \
 	    python3 flow/handoff_check.py $(HANDOFF_NETLIST) --$$view $$bad \
-	      --model-sdc $(HANDOFF_MODEL_SDC) $$held > $(HANDOFF_WORK)/bad/$$name.log 2>&1; \
+	      --model-sdc $(HANDOFF_MODEL_SDC) --shift-sdc $(HANDOFF_DIR)/iseran_fec_shift.sdc $$held \
+	      > $(HANDOFF_WORK)/bad/$$name.log 2>&1; \
 	    result=$$?; \
 	  fi; \
 	  missing=0; \

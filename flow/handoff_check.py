@@ -10,6 +10,10 @@ import sys
 SUPPLY_USES = {"POWER", "GROUND"}
 MESH_LAYERS = {"M8", "M9"}
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]$")
+
+# Arcs that a shift-mode model must give each scan port, by direction
+SCAN_ARCS = {"in": ("setup_rising", "hold_rising"), "out": ("rising_edge",)}
 
 
 def unescape(name):
@@ -160,7 +164,10 @@ def liberty_groups(text):
         position = match.end() if match.group(1) == "bus" else index
 
 
-def check_liberty(path, ports, untimed, failures):
+def check_liberty(path, ports, untimed, failures, scan_clocks=None):
+    """A functional model needs an arc on every port that is not untimed. A
+    shift-mode model (scan_clocks given) needs the scan arcs, each on the
+    clock that the shift SDC gives the port, and may have none elsewhere."""
     with open(path) as handle:
         text = handle.read()
     cell = re.search(r"\bcell\s*\(\s*\"?iseran_fec\"?\s*\)", text)
@@ -171,29 +178,55 @@ def check_liberty(path, ports, untimed, failures):
     if not area or float(area.group(1)) <= 0:
         failures.append(f"FAIL liberty {path}: no area")
 
+    # Each timing group opens with its related pin and type.
     pins = {}
     supplies = set()
     for kind, name, body in liberty_groups(text[cell.end():]):
         if kind == "pg_pin":
             supplies.add(name)
         elif kind == "pin":
+            groups = re.split(r"\btiming\s*\(\s*\)\s*\{", body)[1:]
+            types = set()
+            for group in groups:
+                timing_type = re.search(r"\btiming_type\s*:\s*(\w+)", group)
+                related = re.search(r"\brelated_pin\s*:\s*\"([^\"]+)\"", group)
+                if timing_type:
+                    types.add((timing_type.group(1), related.group(1) if related else None))
             pins[name] = {
                 "clock": re.search(r"\bclock\s*:\s*true", body) is not None,
-                "arcs": len(re.findall(r"\btiming\s*\(\s*\)\s*\{", body)),
+                "arcs": len(groups),
+                "types": types,
             }
 
     for port in sorted(ports):
         if port not in pins:
             failures.append(f"FAIL liberty {path}: port {port} has no pin")
-        elif pins[port]["arcs"] == 0 and not pins[port]["clock"] and port not in untimed:
-            failures.append(f"FAIL liberty {path}: port {port} has no timing arc")
+        elif scan_clocks is None:
+            if pins[port]["arcs"] == 0 and not pins[port]["clock"] and port not in untimed:
+                failures.append(f"FAIL liberty {path}: port {port} has no timing arc")
+        elif SCAN_PORT.match(port):
+            clock = scan_clocks.get(port)
+            for kind in SCAN_ARCS[SCAN_PORT.match(port).group(1)]:
+                related = sorted(related for found, related in pins[port]["types"] if found == kind)
+                if not related:
+                    failures.append(f"FAIL liberty {path}: port {port} has no {kind} arc")
+                elif clock is not None and related != [clock]:
+                    failures.append(f"FAIL liberty {path}: port {port} has its {kind} arc on {' '.join(related)},"
+                                    f" the shift SDC times it on {clock}")
     for pin in sorted(set(pins) - set(ports)):
         failures.append(f"FAIL liberty {path}: pin {pin} is no port of the netlist")
     if not supplies:
         failures.append(f"FAIL liberty {path}: no supply pin")
     clocks = sorted(name for name, pin in pins.items() if pin["clock"])
     arcs = sum(pin["arcs"] for pin in pins.values())
-    return f"liberty {path}: {len(pins)} pins, {arcs} timing groups, clocks {' '.join(clocks)}, area {area.group(1) if area else '-'}"
+    scan = ""
+    if scan_clocks is not None:
+        scanned = [port for port in ports if SCAN_PORT.match(port) and port in pins
+                   and all(any(found == kind for found, _ in pins[port]["types"])
+                           for kind in SCAN_ARCS[SCAN_PORT.match(port).group(1)])]
+        scan = f", scan arcs on {len(scanned)} of {sum(1 for port in ports if SCAN_PORT.match(port))} scan ports"
+    return (f"liberty {path}: {len(pins)} pins, {arcs} timing groups{scan}, clocks {' '.join(clocks)},"
+            f" area {area.group(1) if area else '-'}")
 
 
 # ============================================================================
@@ -230,6 +263,48 @@ def port_names(text):
     for braced, bare in re.findall(r"\[get_ports\s+(?:\{([^}]*)\}|([^\s\]]+))\s*\]", text):
         names.update(braced.split() if braced else [bare])
     return names
+
+
+def check_shift_sdc(path, ports, failures):
+    """Each scan port has a -max and a -min delay on one clock in the shift
+    SDC and no other bound. Returns the clock of each scan port."""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    scan = {port for port in ports if SCAN_PORT.match(port)}
+    delays = {}
+    bounded = set()
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("set_input_delay", "set_output_delay"):
+            clock = re.search(r"-clock\s+\[get_clocks\s+\{?([^}\]\s]+)", line)
+            sides = [side for side in ("min", "max") if f"-{side}" in words] or ["min", "max"]
+            for port in port_names(line) & scan:
+                for side in sides:
+                    delays.setdefault(port, {}).setdefault(side, set()).add(clock.group(1) if clock else None)
+        elif words[0] in ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path"):
+            bounded |= port_names(line) & scan
+
+    clocks = {}
+    for port in sorted(scan):
+        kind = "input" if ports[port] == "input" else "output"
+        found = delays.get(port, {})
+        for side in ("max", "min"):
+            if side not in found:
+                failures.append(f"FAIL sdc {path}: port {port} has no {kind} delay -{side}")
+        named = set().union(*found.values()) if found else set()
+        if len(named) > 1 or None in named:
+            failures.append(f"FAIL sdc {path}: port {port} has {kind} delays on {' '.join(sorted(map(str, named)))}, not one clock")
+        elif named:
+            clocks[port] = named.pop()
+        if port in bounded:
+            failures.append(f"FAIL sdc {path}: port {port} has a path exception besides its {kind} delay")
+    by_clock = {}
+    for port, clock in clocks.items():
+        by_clock.setdefault(clock, []).append(port)
+    spread = "".join(f", {len(names)} on {clock}" for clock, names in sorted(by_clock.items()))
+    return f"sdc {path}: {len(clocks)} of {len(scan)} scan ports with input or output delays{spread}", clocks
 
 
 def read_constants(path):
@@ -284,6 +359,9 @@ def main():
     parser.add_argument("--spef", action="append", default=[])
     parser.add_argument("--sdc", action="append", default=[])
     parser.add_argument("--model-sdc", help="the SDC that the Liberty views were written from")
+    parser.add_argument("--shift-liberty", action="append", default=[],
+                        help="a shift-mode Liberty view, which must carry the scan arcs")
+    parser.add_argument("--shift-sdc", help="the shift-mode SDC of the hand-off, which gives each chain its clock")
     parser.add_argument("--held", action="append", default=[], metavar="SDC=FILE",
                         help="ports that an SDC's case analysis holds constant (flow/handoff_held.tcl)")
     arguments = parser.parse_args()
@@ -310,6 +388,13 @@ def main():
             summary.append(f"no arc required (unread, tied or held constant): {' '.join(sorted(untimed))}")
         for path in arguments.liberty:
             summary.append(check_liberty(path, ports, untimed, failures))
+        if arguments.shift_liberty and not arguments.shift_sdc:
+            raise ValueError("--shift-liberty needs --shift-sdc for the clock of each chain")
+        if arguments.shift_sdc:
+            line, scan_clocks = check_shift_sdc(arguments.shift_sdc, ports, failures)
+            summary.append(line)
+        for path in arguments.shift_liberty:
+            summary.append(check_liberty(path, ports, set(), failures, scan_clocks))
         wired = netlist.wired_nets()
         for path in arguments.spef:
             summary.append(check_spef(path, wired, failures))

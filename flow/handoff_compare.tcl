@@ -2,16 +2,18 @@
 # handoff_compare.tcl : port timing of the Liberty model or the flat block
 # ============================================================================
 
+set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set view   $::env(HANDOFF_VIEW)
 set tags   {ss SS ff FF tt TT}
-if {![dict exists $tags $corner] || $view ni {model flat}} {
-  puts "ERROR: HANDOFF_CORNER '$corner' or HANDOFF_VIEW '$view' unknown"
+if {![dict exists $tags $corner] || $view ni {model flat} || $mode ni {func shift}} {
+  puts "ERROR: HANDOFF_MODE '$mode', HANDOFF_CORNER '$corner' or HANDOFF_VIEW '$view' unknown"
   exit 1
 }
-set tag [dict get $tags $corner]
+set tag  [dict get $tags $corner]
+set stem [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 
-set library $::env(HANDOFF_DIR)/iseran_fec_$corner.lib
+set library $::env(HANDOFF_DIR)/iseran_fec_$stem.lib
 set spef    $::env(HANDOFF_DIR)/iseran_fec_$corner.spef
 set netlist $::env(HANDOFF_DIR)/iseran_fec.v
 foreach input [list $library [file rootname $library]_early.lib $spef $netlist $::env(HANDOFF_ODB)] {
@@ -23,16 +25,31 @@ foreach input [list $library [file rootname $library]_early.lib $spef $netlist $
 
 # Port groups, each with its clock. Every input is timed to the registers
 # that capture it and every output from the registers that launch it.
-set groups {
-  tx_in     input  core_clk {tx_in_*}
-  rx_in     input  core_clk {rx_in_*}
-  host_in   input  core_clk {host_in_*}
-  ready_in  input  core_clk {rx_out_tready rx_rebuild_tready tx_out_tready}
-  axil_in   input  cfg_clk  {axil_*}
-  west_out  output core_clk {tx_in_tready rx_out_* rx_rebuild_*}
-  east_out  output core_clk {rx_in_tready tx_out_*}
-  host_out  output core_clk {host_out_*}
-  axil_out  output cfg_clk  {axil_*}
+if {$mode eq "func"} {
+  set groups {
+    tx_in     input  core_clk {tx_in_*}
+    rx_in     input  core_clk {rx_in_*}
+    host_in   input  core_clk {host_in_*}
+    ready_in  input  core_clk {rx_out_tready rx_rebuild_tready tx_out_tready}
+    axil_in   input  cfg_clk  {axil_*}
+    west_out  output core_clk {tx_in_tready rx_out_* rx_rebuild_*}
+    east_out  output core_clk {rx_in_tready tx_out_*}
+    host_out  output core_clk {host_out_*}
+    axil_out  output cfg_clk  {axil_*}
+  }
+} else {
+  # Chains 0 and 1 hold the cfg_clk flops, as in the shift SDC.
+  set core_scan_in  {}
+  set core_scan_out {}
+  for {set chain 2} {$chain < 32} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+  set groups [list \
+    cfg_scan_in   input  cfg_clk  {scan_in[0] scan_in[1]} \
+    core_scan_in  input  core_clk $core_scan_in \
+    cfg_scan_out  output cfg_clk  {scan_out[0] scan_out[1]} \
+    core_scan_out output core_clk $core_scan_out]
 }
 
 # ============================================================================
@@ -41,6 +58,13 @@ set groups {
 
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# In shift mode the sequential cells come from the copies without the clock
+# gate condition (handoff.mk), or the clock would stop at every gate.
+set sequential $libraries
+if {$mode eq "shift"} {
+  set sequential $::env(HANDOFF_SEQ_DIR)
+}
 
 # The model is placed in a wrapper with the block's own port names, as the
 # top level would instantiate it from its LEF abstract and Liberty.
@@ -62,7 +86,7 @@ if {$view eq "model"} {
   }
   close $handle
 
-  set wrapper $::env(HANDOFF_WORK)/compare_wrapper.v
+  set wrapper $::env(HANDOFF_WORK)/compare_wrapper_$stem.v
   set handle [open $wrapper w]
   puts $handle "module iseran_fec_top ([join $names {, }]);"
   puts $handle [join $declarations \n]
@@ -75,7 +99,13 @@ if {$view eq "model"} {
   read_verilog $wrapper
   link_design iseran_fec_top
 } else {
-  foreach file [lsort [glob $libraries/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]] {
+  set sequential_libraries [glob -nocomplain $sequential/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]
+  if {[llength $sequential_libraries] != 3} {
+    puts "ERROR: [llength $sequential_libraries] sequential libraries at $tag in $sequential, expected 3"
+    exit 1
+  }
+  set combinational_libraries [glob $libraries/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]
+  foreach file [lsort [concat $combinational_libraries $sequential_libraries]] {
     read_liberty $file
   }
   read_liberty $libraries/fakeram7_64x256.lib
@@ -89,10 +119,16 @@ if {$view eq "model"} {
 
 # Zero external delay, no uncertainty and no port driver, so that each
 # slack reads as the block's own setup, hold or clock-to-output time.
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name cfg_clk  -period 2000 [get_ports cfg_clk]
+if {$mode eq "func"} {
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
+  create_clock -name cfg_clk  -period 2000 [get_ports cfg_clk]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  create_clock -name core_clk -period 10000 [get_ports core_clk]
+  create_clock -name cfg_clk  -period 10000 [get_ports cfg_clk]
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_load 4 [all_outputs]
 
 foreach {group direction clock patterns} $groups {
@@ -108,7 +144,7 @@ foreach {group direction clock patterns} $groups {
   }
 }
 
-# The functional SDC's derates, which the flat block is signed off with
+# The SDC's derates, which the flat block is signed off with
 proc set_derates {} {
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late  1.05 -cell_delay
@@ -122,7 +158,7 @@ proc set_derates {} {
 # Measurement
 # ============================================================================
 
-set output $::env(HANDOFF_WORK)/compare_${corner}_$view.txt
+set output $::env(HANDOFF_WORK)/compare_${stem}_$view.txt
 set handle [open $output w]
 
 # Each port's own figures from its slacks: for an input the capturing
@@ -218,4 +254,4 @@ if {$view eq "model"} {
   insertion $handle nominal
 }
 close $handle
-puts "compare $corner $view: [file tail $output]"
+puts "compare $stem $view: [file tail $output]"

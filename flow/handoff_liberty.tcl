@@ -1,16 +1,23 @@
 # ============================================================================
-# handoff_liberty.tcl : timing model of the block at one corner
+# handoff_liberty.tcl : timing model of the block in one mode and corner
 # ============================================================================
 
+set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set tags   {ss SS ff FF tt TT}
-if {![dict exists $tags $corner]} {
-  puts "ERROR: unknown corner '$corner', expected one of [dict keys $tags]"
+set sdcs   [dict create func $::env(HANDOFF_FUNC_SDC) shift $::env(HANDOFF_SHIFT_SDC)]
+if {![dict exists $tags $corner] || ![dict exists $sdcs $mode]} {
+  puts "ERROR: unknown corner '$corner' or mode '$mode', expected one of [dict keys $tags] and [dict keys $sdcs]"
   exit 1
 }
-set tag [dict get $tags $corner]
+set tag      [dict get $tags $corner]
+set mode_sdc [dict get $sdcs $mode]
 
-foreach input [list $::env(HANDOFF_ODB) $::env(HANDOFF_SPEF) $::env(HANDOFF_FUNC_SDC)] {
+# The functional views keep the names of release 1.0.
+set stem [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set model_name iseran_fec_$stem
+
+foreach input [list $::env(HANDOFF_ODB) $::env(HANDOFF_SPEF) $mode_sdc] {
   if {![file isfile $input] || [file size $input] == 0} {
     puts "ERROR: missing input $input"
     exit 1
@@ -25,7 +32,20 @@ foreach input [list $::env(HANDOFF_ODB) $::env(HANDOFF_SPEF) $::env(HANDOFF_FUNC
 # clock-to-output, which would hide hold misses at the top level.
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach library [lsort [glob $libraries/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]] {
+
+# In shift mode the sequential cells come from the copies without the clock
+# gate condition (handoff.mk), or the clock would stop at every gate.
+set sequential $libraries
+if {$mode eq "shift"} {
+  set sequential $::env(HANDOFF_SEQ_DIR)
+}
+set sequential_libraries [glob -nocomplain $sequential/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]
+if {[llength $sequential_libraries] != 3} {
+  puts "ERROR: [llength $sequential_libraries] sequential libraries at $tag in $sequential, expected 3"
+  exit 1
+}
+set combinational_libraries [glob $libraries/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]
+foreach library [lsort [concat $combinational_libraries $sequential_libraries]] {
   read_liberty $library
 }
 read_liberty $libraries/fakeram7_64x256.lib
@@ -36,7 +56,7 @@ read_db $::env(HANDOFF_ODB)
 # Model constraints
 # ============================================================================
 
-# The functional SDC is copied with its sourced files inlined and every
+# The mode's SDC is copied with its sourced files inlined and every
 # set_driving_cell left out. write_timing_model would otherwise add the
 # driver's delay at the clock pin to every arc, and hold at the top level
 # would look better than in flat timing.
@@ -58,9 +78,9 @@ proc inline_sdc {path} {
   return $text
 }
 
-set model_sdc $::env(HANDOFF_WORK)/iseran_fec.model_$corner.sdc
+set model_sdc $::env(HANDOFF_WORK)/iseran_fec.model_$stem.sdc
 set handle [open $model_sdc w]
-puts -nonewline $handle [inline_sdc $::env(HANDOFF_FUNC_SDC)]
+puts -nonewline $handle [inline_sdc $mode_sdc]
 close $handle
 
 # The port budgets refer to the mean arrival of the built tree, so the
@@ -80,8 +100,8 @@ if {[llength [get_clocks -quiet *]] != 2} {
 # Timing model
 # ============================================================================
 
-set raw $::env(HANDOFF_WORK)/iseran_fec_$corner.raw.lib
-write_timing_model -library_name iseran_fec_$corner -cell_name iseran_fec $raw
+set raw $::env(HANDOFF_WORK)/$model_name.raw.lib
+write_timing_model -library_name $model_name -cell_name iseran_fec $raw
 
 set handle [open $raw]
 set text [read $handle]
@@ -108,14 +128,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$maps" text
 regsub {(\n\s*area\s*:\s*[0-9.]+)\s*\n} $text "\\1 ;\n" text
 
-set library $::env(HANDOFF_DIR)/iseran_fec_$corner.lib
+set library $::env(HANDOFF_DIR)/$model_name.lib
 set handle [open $library w]
 puts -nonewline $handle $text
 close $handle
 
 set pins [regexp -all {\n\s*pin\s*\(} $text]
 set arcs [regexp -all {\n\s*timing\s*\(} $text]
-puts "iseran_fec_$corner.lib: [file size $library] bytes, $pins pins, $arcs timing groups"
+puts "$model_name.lib: [file size $library] bytes, $pins pins, $arcs timing groups"
 if {$pins == 0 || $arcs == 0} {
   puts "ERROR: $library has no pins or no timing arcs"
   exit 1
@@ -175,14 +195,14 @@ foreach line [split $text \n] {
   }
   append early_text $line \n
 }
-regsub "^library \\(iseran_fec_$corner\\)" $early_text "library (iseran_fec_${corner}_early)" early_text
+regsub "^library \\($model_name\\)" $early_text "library (${model_name}_early)" early_text
 
-set early $::env(HANDOFF_DIR)/iseran_fec_${corner}_early.lib
+set early $::env(HANDOFF_DIR)/${model_name}_early.lib
 set handle [open $early w]
 puts -nonewline $handle [string range $early_text 0 end-1]
 close $handle
-puts [format "iseran_fec_%s_early.lib: %d bytes, %d clock-to-output tables moved, up to %.1f ps earlier" \
-  $corner [file size $early] $shifted $largest]
+puts [format "%s_early.lib: %d bytes, %d clock-to-output tables moved, up to %.1f ps earlier" \
+  $model_name [file size $early] $shifted $largest]
 if {$shifted == 0} {
   puts "ERROR: no clock-to-output table of $early was shifted"
   exit 1

@@ -1,8 +1,9 @@
 # ============================================================================
 # handoff_readback.tcl : netlist, SDC and SPEF read as the top reads them
 # ============================================================================
-# Run in sta with HANDOFF_NETLIST, HANDOFF_SDC and HANDOFF_SPEFS, a list of
-# corner and file pairs. Without SPEF the netlist is read at SS alone.
+# Run in sta with HANDOFF_NETLIST, HANDOFF_SDC, HANDOFF_SEQ_DIR (the folder
+# of the sequential libraries) and HANDOFF_SPEFS, a list of corner and file
+# pairs. Without SPEF the netlist is read at SS alone.
 
 foreach input [list $::env(HANDOFF_NETLIST) $::env(HANDOFF_SDC) {*}[dict values $::env(HANDOFF_SPEFS)]] {
   if {![file isfile $input] || [file size $input] == 0} {
@@ -18,10 +19,17 @@ if {[llength $corners] == 0} {
 }
 define_corners {*}$corners
 
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set sequential $::env(HANDOFF_SEQ_DIR)
 foreach corner $corners {
   set tag [dict get $tags $corner]
-  foreach library [lsort [glob $libraries/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]] {
+  set sequential_libraries [glob -nocomplain $sequential/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]
+  if {[llength $sequential_libraries] != 3} {
+    puts "ERROR: [llength $sequential_libraries] sequential libraries at $tag in $sequential, expected 3"
+    exit 1
+  }
+  set combinational_libraries [glob $libraries/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]
+  foreach library [lsort [concat $combinational_libraries $sequential_libraries]] {
     read_liberty -corner $corner $library
   }
   read_liberty -corner $corner $libraries/fakeram7_64x256.lib

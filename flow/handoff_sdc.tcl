@@ -20,8 +20,22 @@ foreach input [list $::env(HANDOFF_ODB) $::env(HANDOFF_SPEF) $mode_sdc] {
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 define_corners ss ff
+
+# In shift mode the sequential cells come from the copies without the clock
+# gate condition (handoff.mk). The stock ones stop the clock at every gate,
+# and the mean arrival would then be taken over the ungated flops alone.
+set sequential $libraries
+if {$mode eq "shift"} {
+  set sequential $::env(HANDOFF_SEQ_DIR)
+}
 foreach {corner tag} {ss SS ff FF} {
-  foreach library [lsort [glob $libraries/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]] {
+  set sequential_libraries [glob -nocomplain $sequential/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]
+  if {[llength $sequential_libraries] != 3} {
+    puts "ERROR: [llength $sequential_libraries] sequential libraries at $tag in $sequential, expected 3"
+    exit 1
+  }
+  set combinational_libraries [glob $libraries/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_2\[12\]*.lib*]
+  foreach library [lsort [concat $combinational_libraries $sequential_libraries]] {
     read_liberty -corner $corner $library
   }
   read_liberty -corner $corner $libraries/fakeram7_64x256.lib
@@ -36,10 +50,8 @@ set ::clock_tree_built 1
 foreach corner {ss ff} { read_spef -corner $corner $::env(HANDOFF_SPEF) }
 read_sdc $mode_sdc
 
-# The shift SDC has no port budgets, which are what propagates the clocks in
-# the functional one, and sign-off propagates them in every mode. The routed
-# block's SDC propagates them itself, or the top would time shift with ideal
-# clocks inside the block.
+# Sign-off propagates the clocks in every mode, so the written SDC does so
+# too, whether or not the mode's SDC has measured the tree.
 set_propagated_clock [all_clocks]
 
 # The top level gets each mode as the block is signed off in it: clocks,

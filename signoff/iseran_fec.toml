@@ -36,6 +36,15 @@ sdc  = ["flow/constraints/iseran_fec.shift.sdc"]
 # Scan
 # ============================================================================
 
+# The specification gives the scan ports no budget in shift mode. The block
+# assumes these (integration notes, 4.3): the NIC keeps 7.5 ns of the 10 ns
+# shift cycle outside the pins, with a minimum of 0 at both ends.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
