@@ -110,10 +110,10 @@ picture-routed:
 	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
 	convert build/picture/routed.png -resize 600x -colors 64 runs/layout_routed.png
 
-# The placed database with the cells of each unit in their own colour, small
+# The final database with the cells of each unit in their own colour, small
 # enough to read at the README's width
 picture-units:
 	mkdir -p build/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_UNITS=1 PICTURE_PINS=1 PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb PICTURE_PNG=build/picture/units.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_UNITS=1 PICTURE_PINS=1 PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=build/picture/units.png \
 	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
 	convert build/picture/units.png -resize 600x -colors 64 runs/layout_units.png

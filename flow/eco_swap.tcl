@@ -7,7 +7,9 @@
 # every wire, so this repair needs no routing and finishes in minutes. It
 # cannot add a buffer or resize a cell. Setup misses take the faster flavour
 # and hold misses the slower one, and each swap is kept only where the
-# other check keeps its margin.
+# other check keeps its margin. Misses are read as sign-off reads them, one
+# mode at one corner a session (eco_signoff_figures); this session's own
+# timer, under the flow SDC, only picks and screens the swaps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_extract.tcl]
@@ -19,8 +21,8 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Margins in ps. The swap does not move a wire, so the extracted
-# parasitics stay valid and no margin covers rerouting; what is left covers
-# the difference between this extraction and sign-off's own.
+# parasitics stay valid and no margin covers rerouting, and the misses are
+# judged as sign-off judges them.
 set setup_margin 2.0
 set hold_margin  1.0
 
@@ -28,16 +30,15 @@ set hold_margin  1.0
 # Extraction
 # ============================================================================
 
-eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
-set before [eco_figures before]
-report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_before_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_before_hold.rpt
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_extract $spef
+set before [eco_signoff_figures before $::env(RESULTS_DIR)/5_route.odb $spef $hold_margin]
 
 # extract_parasitics drops the router's patches (the M2 pads that meet the
 # minimum area at stacked vias, among others), so the database of this
 # session is never written: the swaps are applied to a fresh copy of the
-# routed database at the end (see Result).
-proc write_routed_with_swaps {swaps} {
+# routed database, for the sign-off sessions and at the end (see Result).
+proc write_routed_with_swaps {swaps odb} {
   set fresh [odb::dbDatabase_create]
   odb::read_db $fresh $::env(RESULTS_DIR)/5_route.odb
   set block [[$fresh getChip] getBlock]
@@ -49,13 +50,14 @@ proc write_routed_with_swaps {swaps} {
     }
     $inst swapMaster $target
   }
-  odb::write_db $fresh $::env(RESULTS_DIR)/6_1_fill.odb
-  puts "eco: [expr {[llength $swaps] / 2}] swaps applied to the routed database, written as 6_1_fill.odb"
+  odb::write_db $fresh $odb
+  odb::dbDatabase_destroy $fresh
+  puts "eco: [expr {[llength $swaps] / 2}] swaps applied to the routed database, written as [file tail $odb]"
 }
 
-if {![eco_has_miss $before]} {
+if {![eco_signoff_miss $before]} {
   puts "eco: nothing to repair, the routed database is kept"
-  write_routed_with_swaps {}
+  write_routed_with_swaps {} $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
 }
@@ -101,14 +103,22 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# cells whose master differs from the routed database's, with the new one
+proc swapped_cells {} {
+  set swaps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [[$inst getMaster] getName]
+    if {$now ne [dict get $::masters_before $name]} {
+      lappend swaps $name $now
+    }
+  }
+  return $swaps
+}
+
 # ============================================================================
 # Setup: faster flavour
 # ============================================================================
-
-proc worst {corner min_max} {
-  set value [eco_worst_slack $corner $min_max]
-  return [expr {$value eq "none" ? 1e9 : $value}]
-}
 
 # odb tells the global router of every swapped master, and the router
 # fails (signal 11 in GlobalRouter::addDirtyNet) unless its incremental
@@ -164,8 +174,9 @@ foreach inst [balance_buffers] {
 }
 puts "eco: $balance_swaps cfg_clk balance buffers to SLVT, cfg_clk $balance ps from core_clk at SS"
 
-# The resizer's swap move alone: no buffer, no sizing, no pin swap.
-if {[worst slow max] < $setup_margin} {
+# The resizer's swap move alone: no buffer, no sizing, no pin swap. It
+# works on the flow SDC, and the sign-off sessions judge what it leaves.
+if {[eco_worst $before setup] < $setup_margin} {
   repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 }
@@ -174,7 +185,8 @@ if {[worst slow max] < $setup_margin} {
 # Hold: slower flavour
 # ============================================================================
 
-# Worst setup slack in ps at the slow corner of the paths through a cell.
+# Worst setup slack in ps at the slow corner of the paths through a cell,
+# under the flow SDC.
 proc setup_through {inst cell} {
   if {[[$inst getMaster] isSequential]} {
     set ends [concat [find_timing_paths -from $cell -path_delay max -corner slow -group_path_count 1] \
@@ -190,70 +202,59 @@ proc setup_through {inst cell} {
   return $worst
 }
 
-# Cells of a hold path: the launching register and every cell behind it up
-# to the endpoint.
-proc hold_path_cells {end} {
-  set cells {}
-  foreach pin [[$end path] pins] {
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    # The path runs back through the clock tree, whose cells stay as built.
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {$cell ne ""} {
-      lappend cells $cell
-    }
-  }
-  return $cells
-}
-
+# The hold paths under the margin come from the sign-off sessions, with
+# their cells. The balance swaps above move every cfg_clk crossing, so the
+# sessions are run again on a copy of the routed database with the swaps so
+# far, and again after each round that swaps.
+set trial_odb $::env(RESULTS_DIR)/5_4_eco_trial.odb
+set figures $before
+set stale [expr {[llength [swapped_cells]] > 0}]
 set tried [dict create]
 set swapped_hold 0
 set refused 0
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set round 1} {$round <= 3} {incr round} {
+  if {$stale} {
+    write_routed_with_swaps [swapped_cells] $trial_odb
+    set figures [eco_signoff_figures round$round $trial_odb $spef $hold_margin]
+    set stale 0
+  }
   set changed 0
-  foreach corner {fast typical} {
-    set ends [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
-      -group_path_count 100000 -endpoint_path_count 1]
-    foreach end $ends {
-      if {[sta::time_sta_ui [$end slack]] >= $hold_margin} {
+  foreach path $::eco_paths {
+    lassign $path slack endpoint names
+    foreach name $names {
+      if {[dict exists $tried $name]} {
         continue
       }
-      foreach cell [hold_path_cells $end] {
-        set inst [sta::sta_to_db_inst $cell]
-        set name [$inst getName]
-        if {[dict exists $tried $name]} {
-          continue
-        }
-        dict set tried $name 1
-        set master [[$inst getMaster] getName]
-        if {[flavour $master] ne "SL"} {
-          continue
-        }
-        set slower [twin $master L]
-        if {$slower eq ""} {
-          continue
-        }
-        $inst swapMaster $slower
-        if {[setup_through $inst $cell] < $setup_margin} {
-          $inst swapMaster [[ord::get_db] findMaster $master]
-          incr refused
-          continue
-        }
-        incr swapped_hold
-        incr changed
+      dict set tried $name 1
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 964 "eco: $name of the hold path to $endpoint is not in the database"
       }
+      set master [[$inst getMaster] getName]
+      if {[flavour $master] ne "SL"} {
+        continue
+      }
+      set slower [twin $master L]
+      if {$slower eq ""} {
+        continue
+      }
+      $inst swapMaster $slower
+      if {[setup_through $inst [get_cells $name]] < $setup_margin} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr refused
+        continue
+      }
+      incr swapped_hold
+      incr changed
     }
   }
-  puts "eco: hold pass $pass swapped $changed cells to LVT"
+  puts "eco: hold round $round swapped $changed cells to LVT"
   if {$changed == 0} {
     break
   }
+  set stale 1
 }
+file delete -force $trial_odb
 puts "eco: $swapped_hold cells to the slower flavour for hold, $refused refused for setup"
 
 # ============================================================================
@@ -276,15 +277,10 @@ dict for {name shape} $cells_before {
 }
 puts "eco: $swaps cells changed flavour, no cell moved or changed its footprint"
 
-set swaps {}
+set swaps [swapped_cells]
 set out [open $::env(REPORTS_DIR)/5_4_eco_swaps.txt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [[$inst getMaster] getName]
-  if {$now ne [dict get $masters_before $name]} {
-    puts $out "$name [dict get $masters_before $name] $now"
-    lappend swaps $name $now
-  }
+foreach {name now} $swaps {
+  puts $out "$name [dict get $masters_before $name] $now"
 }
 close $out
 
@@ -293,11 +289,11 @@ close $out
 # ============================================================================
 
 # The wires are those of the routed database, so its extraction still holds.
-set after [eco_figures after]
-report_check_types -max_slew -max_capacitance -violators -digits 1 > \
-  $::env(REPORTS_DIR)/5_4_eco_after_electrical.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_after_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/5_4_eco_after_hold.rpt
-
-write_routed_with_swaps $swaps
+write_routed_with_swaps $swaps $::env(RESULTS_DIR)/6_1_fill.odb
+if {$stale} {
+  set figures [eco_signoff_figures after $::env(RESULTS_DIR)/6_1_fill.odb $spef]
+} else {
+  eco_print_figures after $figures
+}
+puts "eco: after the swaps, [expr {[eco_signoff_miss $figures] ? "a sign-off corner still misses" : "every sign-off corner is met"}]"
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

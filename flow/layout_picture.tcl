@@ -25,10 +25,11 @@ if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
   gui::set_display_controls "Instances/Physical/*" visible false
   }
 }
-# Cells by unit, in the GUI's highlight colours
+# Cells by unit, in the GUI's highlight colours, without fill and decap
 if {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS)} {
   append picture_view {
   gui::set_display_controls "Misc/Instances/Pins" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
   select -type Inst -name "u_tx_path*" -highlight 0
   select -type Inst -name "u_rx_path.u_solver*" -highlight 1
   select -type Inst -name "u_rx_path.u_syndrome*" -highlight 2
@@ -83,24 +84,28 @@ if {[info exists ::env(PICTURE_PINS)] && $::env(PICTURE_PINS)} {
       }
     }
   }
+  # The GUI writes a ruler's name and length along it in a small font, and
+  # on the west edge the names of neighbouring groups, 26 um long, ran into
+  # one another. The rulers carry their length alone and the names go on
+  # labels, kept clear of the lengths, which the GUI puts inside the die on
+  # the east and south edges.
   set index 0
   foreach key [lsort [array names span]] {
     lassign [split $key ,] edge group
     lassign $span($key) low high
     set middle [expr {($low + $high) / 2.0}]
-    set inset 7.0
     set anchor center
     switch $edge {
       west  { set ruler "$die_x0 $low $die_x0 $high"; set label "[expr {$die_x0 + 2}] $middle"; set anchor "left center" }
-      east  { set ruler "$die_x1 $low $die_x1 $high"; set label "[expr {$die_x1 - 2}] $middle"; set anchor "right center" }
-      south { set ruler "$low $die_y0 $high $die_y0"; set label "$middle [expr {$die_y0 + $inset}]" }
-      north { set ruler "$low $die_y1 $high $die_y1"; set label "$middle [expr {$die_y1 - $inset}]" }
+      east  { set ruler "$die_x1 $low $die_x1 $high"; set label "[expr {$die_x1 - 5}] $middle"; set anchor "right center" }
+      south { set ruler "$low $die_y0 $high $die_y0"; set label "$middle [expr {$die_y0 + 10}]" }
+      north { set ruler "$low $die_y1 $high $die_y1"; set label "$middle [expr {$die_y1 - 7}]" }
     }
     # A group of a few pins sits between wider ones: its name goes higher
     if {$group eq "clk rst"} {
-      set label "$middle [expr {$die_y0 + 3 * $inset}]"
+      set label "$middle [expr {$die_y0 + 22}]"
     }
-    append picture_view "gui::add_ruler $ruler \"$group\" pin_ruler_$index 0\n"
+    append picture_view "gui::add_ruler $ruler \"\" pin_ruler_$index 0\n"
     append picture_view "gui::add_label $label \"$group\" \"$anchor\" white 28 pin_label_$index\n"
     incr index
   }
