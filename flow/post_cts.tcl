@@ -6,6 +6,14 @@ global sram_clock_pins
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The tree's nets are routed with double spacing, and run 20's extracted
+# clock arrivals lay 15.6 ps (core_clk) and 8.8 ps (cfg_clk) below the
+# estimate with M5's resistance and capacitance, so the balance of cfg_clk
+# against core_clk moved by 6.9 ps once routed. With M6's values the
+# estimate lies 4.3 and 6.4 ps above. The tree is built with M5's values,
+# and the balancing and repairs below use M6's.
+set_wire_rc -clock -layer M6
+
 # ============================================================================
 # Leaf buffers
 # ============================================================================
@@ -153,15 +161,9 @@ detailed_placement
 # SRAM clock pins
 # ============================================================================
 
-# Each SRAM clock pin goes on the tree three buffer stages above the nearest
-# leaf buffer of the register tree. The SRAM then captures its write data
-# and address well before the registers that launch them are clocked, which
-# its 50 ps hold at every corner needs. At one stage ahead, run 11 still
-# needed about 50 ps of hold buffers on each of its 2,048 write-data pins at
-# FF. The setup those paths lose is small against their slack, and the read
-# data leaves earlier.
-set sram_clock_stages 3
-
+# Each SRAM clock pin starts on the input net of the nearest leaf buffer of
+# the register tree, and moves further up once the tree's delays are known
+# (SRAM clock arrival, below).
 proc leaf_buffers {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -195,8 +197,6 @@ foreach entry $sram_clock_pins {
   lassign $entry inst_name net_name
   set inst  [$block findInst $inst_name]
   set iterm [$inst findITerm clk]
-  set pin   [lindex [[$iterm getMTerm] getMPins] 0]
-  set box   [$inst getBBox]
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e18
@@ -220,34 +220,22 @@ foreach entry $sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 932 "No leaf buffer of $net_name for $inst_name"
   }
-  # walk up the tree, never past the root buffer
   set net [[$best findITerm A] getNet]
-  for {set stage 1} {$stage < $sram_clock_stages} {incr stage} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)} [$driver getName]]} {
-      break
-    }
-    set above [[$driver findITerm A] getNet]
-    if {[llength [$above getBTerms]]} {
-      break
-    }
-    set net $above
-  }
   dict lappend sram_taps [$net getName] $iterm
   utl::info FLW 933 [format "%s clock from %s, %.1f um from leaf %s" $inst_name [$net getName] \
     [expr {$best_distance / double($dbu)}] [$best getName]]
 }
 
-# The long wires to the SRAMs would load an upper net of the tree and slow
-# every register below it, so each tapped net drives its SRAMs through a
-# buffer of their own, placed beside the net's driver.
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# Each SRAM gets two buffers: one beside the tapped net's driver, which
+# drives the long wire, and one beside the macro's clock pin. In run 20 a
+# single buffer by the driver carried one or two SRAMs over the whole wire,
+# whose clock pins then saw up to 346 ps of slew in the placement estimate
+# and arrived 37 ps after the registers that write them (median over 926
+# hold endpoints at FF), so that the tree stage put hold cells on 966 SRAM
+# pins that global routing would have shown 30 to 45 ps better.
+set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
+set ::sram_clock_drivers {}
 dict for {net_name pins} $sram_taps {
   set net    [$block findNet $net_name]
   set driver ""
@@ -256,18 +244,28 @@ dict for {net_name pins} $sram_taps {
       set driver [$candidate getInst]
     }
   }
-  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
-  set branch [odb::dbNet_create $block sram_clock_net_$index]
-  $branch setSigType CLOCK
   lassign [$driver getLocation] dx dy
-  $buffer setLocation $dx $dy
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
   foreach pin $pins {
+    set wire_buffer [odb::dbInst_create $block $sram_master sram_clock_driver_$index]
+    set wire        [odb::dbNet_create $block sram_clock_wire_$index]
+    set pin_buffer  [odb::dbInst_create $block $sram_master sram_clock_buffer_$index]
+    set branch      [odb::dbNet_create $block sram_clock_net_$index]
+    $wire setSigType CLOCK
+    $branch setSigType CLOCK
+    $wire_buffer setLocation $dx $dy
+    lassign [$pin getAvgXY] found px py
+    $pin_buffer setLocation [expr {$px - round(3.0 * $dbu)}] $py
+    foreach cell [list $wire_buffer $pin_buffer] {
+      $cell setPlacementStatus PLACED
+    }
+    [$wire_buffer findITerm A] connect $net
+    [$wire_buffer findITerm Y] connect $wire
+    [$pin_buffer findITerm A] connect $wire
+    [$pin_buffer findITerm Y] connect $branch
     $pin connect $branch
+    lappend ::sram_clock_drivers [list $wire_buffer [[$pin getInst] getName]]
+    incr index
   }
-  incr index
 }
 global_connect
 detailed_placement
@@ -277,6 +275,85 @@ detailed_placement
 # ============================================================================
 
 source [file join [file dirname [info script]] clock_gate_skew.tcl]
+
+# ============================================================================
+# SRAM clock arrival
+# ============================================================================
+
+# The SRAM's 50 ps hold at every corner is met by clocking it ahead of the
+# registers that write it. Each SRAM's wire buffer moves up the tree a stage
+# at a time until the clock pin leads the core_clk mean at FF, where hold is
+# judged, by this much. A register that drives a pin straight needs about
+# 35 ps, of which the common part of the two clock paths gives back some.
+set sram_lead 25.0
+
+proc sram_clock_lead {inst_name core_mean} {
+  set pin [get_pins $inst_name/clk]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {$core_mean - [sta::time_sta_ui [dict get $arrival core_clk fast]]}]
+}
+
+set sram_moves 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set core_mean [mean_clock_arrival core_clk fast]
+  set moved_now 0
+  foreach entry $::sram_clock_drivers {
+    lassign $entry wire_buffer inst_name
+    if {[sram_clock_lead $inst_name $core_mean] >= $sram_lead} {
+      continue
+    }
+    set input [$wire_buffer findITerm A]
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(clkbuf|delaybuf)} [$driver getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getBTerms]]} {
+      continue
+    }
+    $input disconnect
+    $input connect $parent
+    $wire_buffer setLocation {*}[$driver getLocation]
+    incr moved_now
+  }
+  if {!$moved_now} {
+    break
+  }
+  incr sram_moves $moved_now
+  detailed_placement
+  estimate_parasitics -placement
+  sta::delays_invalid
+}
+# A stage near the root can be worth 40 ps, so single buffers ahead of the
+# wire buffer take back what the last step gave beyond the lead.
+set core_mean [mean_clock_arrival core_clk fast]
+set sram_lags 0
+foreach entry $::sram_clock_drivers {
+  lassign $entry wire_buffer inst_name
+  set count [expr {int(floor(([sram_clock_lead $inst_name $core_mean] - $sram_lead) / 9.0))}]
+  lassign [$wire_buffer getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -load_pins [get_pins [$wire_buffer getName]/A] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_clock_lag_$sram_lags -net_name sram_clock_lag_net_$sram_lags
+    incr sram_lags
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+sta::delays_invalid
+
+set core_mean [mean_clock_arrival core_clk fast]
+foreach entry $::sram_clock_drivers {
+  lassign $entry wire_buffer inst_name
+  utl::info FLW 943 [format "%s clock leads the core_clk mean by %.1f ps at FF" $inst_name [sram_clock_lead $inst_name $core_mean]]
+}
+utl::info FLW 944 "SRAM clock taps moved up $sram_moves stages, $sram_lags lag buffers"
 
 # ============================================================================
 # core_clk root buffer
@@ -359,6 +436,13 @@ utl::info FLW 935 [format "cfg_clk balance: %d buffers, mean arrival %.1f ps aga
 detailed_placement
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
+detailed_placement
+
+# ============================================================================
 # Constraints with the tree in place
 # ============================================================================
 
@@ -373,39 +457,6 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_pre_repair.sdc
 
 report_clock_skew -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# ============================================================================
-# Repair
-# ============================================================================
-
-# Global routing detours long nets, and the repair that follows it then
-# buffered 158 nets (scan chain ends and scan enable branches among them),
-# some over the SRAMs, where 17 buffers found no legal site (run 10). Those
-# nets are buffered here with margin, while they can still be legalized.
-#
-# The SDC holds test_mode at 0, and the resizer leaves alone a net that is
-# constant under case analysis, so the reset bypass gates kept their fanout
-# (a NAND2x1 of test_mode drove 71 loads at 797 ps in run 13). Those nets
-# switch in shift mode, so the case is lifted while the slew repair runs.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 25 -cap_margin 25
-set_case_analysis 0 [get_ports test_mode]
-detailed_placement
-estimate_parasitics -placement
-
-# Hold repair may use the LVT delay cells HB1xp67 to HB4xp67, which the
-# platform's *xp* pattern bars with the weak cells. Run 11 repaired the input
-# ports' hold with about 7,700 plain buffers, about seven for each input bit,
-# since its input registers sit behind port-enable gates and so are clocked
-# after the mean arrival that the port delays count from.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

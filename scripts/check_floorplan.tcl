@@ -12,12 +12,22 @@ set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set failures 0
 
+# CHECK_RULES, if set, limits the verdict to the rules that it names (the
+# chain rules on the database after the tree, whose chains are restitched).
+set ::rules [expr {[info exists ::env(CHECK_RULES)] ? $::env(CHECK_RULES) : ""}]
+
 proc fail {rule message} {
+  if {$::rules ne "" && $rule ni $::rules} {
+    return
+  }
   puts "FAIL $rule: $message"
   incr ::failures
 }
 
 proc pass {rule message} {
+  if {$::rules ne "" && $rule ni $::rules} {
+    return
+  }
   puts "PASS $rule: $message"
 }
 

@@ -133,6 +133,50 @@ foreach inst [$block getInsts] {
 }
 if {$total == 0} { error "hold_cells: no hold cell in $::env(HOLD_ODB)" }
 
+# ============================================================================
+# Scan hops by clock leaf
+# ============================================================================
+
+# Each scan flop's SI is traced upstream through hold cells and buffers to the
+# QN that drives it, and the hop is counted by whether both flops hang on one
+# clock leaf (the buffer or gate that drives their clock pins).
+proc hold_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [hold_driver $net]
+  if {$driver eq "" || [string match "*dbBTerm*" $driver]} { return "" }
+  return [[$driver getInst] getName]
+}
+
+array set hops {}
+foreach kind {one two port} { set hops($kind) 0; set hops($kind,cells) 0 }
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL"} { error "hold_cells: [$inst getName] has no scan input" }
+  set cells 0
+  while {1} {
+    set driver [hold_driver $net]
+    if {$driver eq ""} { error "hold_cells: scan input net [$net getName] has no driver" }
+    if {[string match "*dbBTerm*" $driver]} { set kind port; break }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set kind [expr {[hold_leaf $source] eq [hold_leaf $inst] ? "one" : "two"}]
+      break
+    }
+    if {[hold_is_cell $source]} { incr cells }
+    if {![regexp {^(BUF|HB)} $master]} { error "hold_cells: scan input of [$inst getName] comes from $master" }
+    set net [[$source findITerm A] getNet]
+  }
+  incr hops($kind)
+  incr hops($kind,cells) $cells
+}
+puts [format "%-20s %8s %8s" "scan hops" hops "hold cells"]
+foreach {kind label} {one "one leaf group" two "two leaf groups" port "from a port"} {
+  puts [format "%-20s %8d %8d" $label $hops($kind) $hops($kind,cells)]
+}
+puts ""
+
 set classes {}
 foreach key [array names count] { lappend classes [lindex [split $key |] 0] }
 puts [format "%-20s %8s %8s %8s" "hold cells" before added total]
