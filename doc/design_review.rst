@@ -377,12 +377,84 @@ run that covers each one. Runs of the testbench are written as test=NAME.
      - run 20, make handoff: PASS handoff views, 32 scan_out ports held in
        func; make handoff-check-fails: the port without a delay still
        fails
+   * - 36
+     - The scan chains are stitched by location after global placement,
+       before any clock tree, so 6,386 of run 20's 9,577 hops joined flops
+       on different clock leaves. Every one of the 3,245 hops below the
+       hold margin at FF crossed leaves, and they took 3,371 hold cells.
+     - medium
+     - After the tree and before its repair, each chain is rebuilt from
+       whole leaf groups in location order, keeping its clock domain
+       (flow/scan_restitch.tcl). The chain rules are applied again to
+       the restitched database (make check-chains).
+     - run 21 (variant hold2): 1,155 hops between leaf groups, 360 hold
+       cells on scan hops at the tree stage, 415 after global route;
+       make check-chains and its bad case chains_bad_domain
+   * - 37
+     - One buffer beside the tapped tree net drove one or two SRAM clock
+       pins over the whole wire. The placement estimate gave those pins up
+       to 346 ps of slew and put them 37 ps after the registers that write
+       them (median at FF), so the tree stage put 966 hold cells on SRAM
+       pins that global routing showed 30 to 45 ps better.
+     - medium
+     - Each SRAM clock gets a buffer at its pin and one at the tap. The
+       tap starts at the nearest leaf's input and moves up the tree, with
+       single buffers to take back an overshoot, until the pin leads the
+       core_clk mean by 25 ps at FF (flow/post_cts.tcl).
+     - run 21 (variant hold2): leads of 25.3 to 32.9 ps at FF, pin slew
+       15 to 17 ps, no SRAM hold cell
+   * - 38
+     - The clock wires were estimated with M5's resistance and capacitance.
+       Against run 20's extraction that put core_clk registers 15.6 ps and
+       cfg_clk registers 8.8 ps late on average, because the core_clk tree
+       has far more wire, so cfg_clk balanced 3.4 ps after core_clk at the
+       tree stage was 10.3 ps after it once routed, and the crossing hold
+       needed an ECO swap.
+     - medium
+     - After the tree, the balance and the repairs use M6's values, which
+       put the two trees 4.3 and 6.4 ps late against the same extraction
+       (flow/post_cts.tcl).
+     - run 21 (variant hold2): cfg_clk balanced 4.5 ps ahead of core_clk
+       at the tree stage
+   * - 39
+     - The repair after the tree crashed (dbNetwork::net, signal 11) in the
+       session that had restitched the chains and rebuilt the SRAM clocks,
+       and not on the same database read afresh.
+     - low
+     - The repair after the tree runs in a session of its own
+       (flow/cts_repair.tcl, step 4_2_cts_repair).
+     - run 21 (variant hold2), clock tree stage
+   * - 40
+     - The ECO check timed the routed block with the flow SDC, which frees
+       the scan ports and times both modes at once, and all three corners
+       in one session. On release 1.0's final database it read hold +0.3
+       ps at FF where sign-off read +1.1 ps.
+     - low
+     - The check and the swaps read each mode SDC at each corner in a
+       session of their own (flow/eco_extract.tcl).
+     - release 1.0's final database: every setup and hold figure within
+       0.01 ps of sign-off's; a tightened SDC and a missing SDC fail
+   * - 41
+     - The timing views were written under the functional SDC only, so
+       the scan ports had no arcs and the top level could not time its
+       chains through the block. The shift SDC bounded the scan ports by
+       set_max_delay alone, which gives them no hold check.
+     - medium
+     - The hand-off writes, reads back and compares a shift-mode view at
+       each corner. The scan ports carry input and output delays on their
+       chain's clock in shift mode, and sign-off holds them to the block's
+       own budget of 7.5 ns outside the pins (integration notes, 4.3).
+     - run 20's database: make handoff with the shift views, PASS; sign-off
+       sdc, constrained and timing groups pass, scan_in hold +0.4 ps at FF;
+       make handoff-check-fails with handoff_bad_shift_liberty
 
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding
 24 from the first global route, findings 25 to 31 from the first
 sign-off run of the routed block (run 14), findings 32 to 34 from the
-routing and sign-off of run 18, and finding 35 from the hand-off of run 20.
+routing and sign-off of run 18, finding 35 from the hand-off of run 20,
+and findings 36 to 41 from the hold-cell and hand-off work after release
+1.0.
 
 3. Budget recomputation
 =======================

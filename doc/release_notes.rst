@@ -26,6 +26,12 @@ no input of the flow: they add the hand-off check of constant ports, the
 hold-cell report, the layout picture with pins and the documents, and empty
 signoff/pending.
 
+Release 1.0 is commit 9100ed0, the last of its release. Its layout and
+views are rebuilt from that commit with an empty build folder by ``git
+checkout 9100ed0``, ``make signoff SIGNOFF_JOBS=12`` (about 5 hours at 12
+threads) and ``make handoff``. Later commits change the flow, so the same
+commands on them give another layout.
+
 2. Contents
 ===========
 

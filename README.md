@@ -11,7 +11,7 @@ ASAP7 block at 1.0 GHz with about 56,000 standard cells and eight
 
 ![Placed layout by unit](runs/layout_units.png)
 
-The placed block of run 20, the closing run (runs/13_closing.rst), from
+The final block of run 20, the closing run (runs/13_closing.rst), from
 `make picture-units`: the eight SRAMs in pairs at the corners (outlined),
 the registers of each unit in a colour of its own, and the pin groups by
 edge, each with a ruler along its span. The TX path (green) lies to the
@@ -110,6 +110,30 @@ cannot repair a hold miss on a path without an SLVT cell, and it judges
 with the flow SDC rather than sign-off's two modes. Hold at FF is +1.1 ps,
 which a top level timing the block flat may read a few ps lower
 (doc/integration.rst, section 4.2).
+
+### Release 1.1, in progress
+
+The figures above are release 1.0's. Release 1.0 is commit 9100ed0, whose
+layout was built from abf65fc; `git checkout 9100ed0 && make signoff`
+rebuilds it (doc/release_notes.rst). Main has since changed the clock tree
+stage and the hand-off, and no clean `make signoff` of main has run yet:
+
+- The scan chains are restitched by clock leaf after the tree, each SRAM
+  clock has a buffer at its pin and leads the core_clk mean by 25 ps at
+  FF, and the tree stage estimates clock wires with M6's values, which
+  match the routed extraction. On run 20's placement (run 21,
+  runs/14_hold_cells.rst) the tree stage inserts 1,662 hold cells against
+  5,469, and global route 419 against 237 (2,081 in all, against 5,706).
+- The ECO check and swaps judge each mode SDC at each corner in a session
+  of their own, and agree with sign-off within 0.01 ps on release 1.0's
+  final database.
+- The hand-off adds shift-mode timing views, and the scan ports carry
+  input and output delays in shift mode (doc/integration.rst, 4.3).
+
+Open in release 1.1: hold cells are above the 2,000 aimed at (global route
+adds 419, most on paths whose clocks the global-route estimate puts late),
+the host_in registers still need a hold cell on each bit (three attempts
+to clock them earlier, runs/14_hold_cells.rst), and the clean run.
 
 ## Building and testing
 
