@@ -447,13 +447,26 @@ run that covers each one. Runs of the testbench are written as test=NAME.
      - run 20's database: make handoff with the shift views, PASS; sign-off
        sdc, constrained and timing groups pass, scan_in hold +0.4 ps at FF;
        make handoff-check-fails with handoff_bad_shift_liberty
+   * - 42
+     - Register groups that copy another group without logic (host stage
+       2, encoder t1, RX skid and coefficient stages, syndrome row two) hang
+       on gates that the tree builder puts on other leaves than the gates
+       of the groups they copy. Each copy then sees the skew of two
+       branches that part near the root, with on-chip variation on both,
+       and needs a hold cell.
+     - low
+     - A gate whose registers mostly copy one other gate's registers moves
+       onto that gate's clock net if its registers stay within 8 ps at FF
+       (flow/clock_gate_skew.tcl).
+     - run 21 (variant hold4): 16 of 66 gates moved, internal hold cells
+       659 to 518 at the tree stage
 
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding
 24 from the first global route, findings 25 to 31 from the first
 sign-off run of the routed block (run 14), findings 32 to 34 from the
 routing and sign-off of run 18, finding 35 from the hand-off of run 20,
-and findings 36 to 41 from the hold-cell and hand-off work after release
+and findings 36 to 42 from the hold-cell and hand-off work after release
 1.0.
 
 3. Budget recomputation

@@ -14,9 +14,11 @@ placed cells. Run 21 takes them back class by class, each at its cause,
 from run 20's placement: its database after detailed placement
 (``3_place.odb``) was copied into flow variants of their own, and the clock
 tree stage and global route were run again with each change. Variant hold1
-holds three attempts at the host_in registers, variant hold2 the tree that
-is kept, which was then routed (section 6). No clean ``make signoff`` of
-the new flow has run yet.
+holds three attempts at the host_in registers. Variant hold2 has the
+restitched chains, the new SRAM clocks and the clock estimate, and was
+routed (section 6); variant hold3 is hold2 repaired with M5's estimate,
+and variant hold4, the tree that is kept, adds the copy stages (section
+3). No clean ``make signoff`` of the new flow has run yet.
 
 The release 1.0 figures that this work is judged against come from run 20's
 records: ``make hold-cells`` on its databases, its sign-off report
@@ -45,27 +47,36 @@ scan input back to the flop that drives it.
 
 ::
 
-  run 20                                  run 21 (variant hold2)
+  run 20                                  run 21 (variant hold4)
   scan hops            hops hold cells    scan hops            hops hold cells
   one leaf group       3191        0      one leaf group       8422        0
-  two leaf groups      6386     3362      two leaf groups      1155      408
-  from a port            32        9      from a port            32        7
+  two leaf groups      6386     3362      two leaf groups      1155      413
+  from a port            32        9      from a port            32        8
 
   hold cells      before  added  total    hold cells      before  added  total
   SRAM pins          966      0    966    SRAM pins            0      0      0
   axil                65      4     69    axil                65      1     66
-  host_in            576     33    609    host_in            576    165    741
-  internal           605     72    677    internal           659    177    836
-  rx_in                0      7      7    rx_in                0     13     13
-  scan, to SI       3255    116   3371    scan, to SI        360     55    415
+  host_in            576     33    609    host_in            576    145    721
+  internal           605     72    677    internal           518    105    623
+  rx_in                0      7      7    rx_in                0     15     15
+  scan, to SI       3255    116   3371    scan, to SI        358     63    421
   stream tready        2      0      2    stream tready        2      0      2
-  tx_in                0      5      5    tx_in                0      8      8
-  total             5469    237   5706    total             1662    419   2081
+  tx_in                0      5      5    tx_in                0     12     12
+  total             5469    237   5706    total             1519    341   1860
 
 "before" counts the cells of the tree stage, "added" those of global
-route. The target was under 2,000 in all and under 500 on scan hops: the
-scan hops meet it, the total misses it by 81 cells, all of them added by
-global route (section 5).
+route. The target was under 2,000 in all and under 500 on scan hops, and
+both are met at global route. The variants on the way there:
+
+========  ==================================================  ======  ======  =====
+Variant   Tree stage                                          Tree    Global  Total
+                                                                      route
+========  ==================================================  ======  ======  =====
+run 20    release 1.0                                         5,469   237     5,706
+hold2     chains restitched, SRAM clocks, M6 estimate         1,662   419     2,081
+hold3     as hold2, its repair with M5's estimate             1,847   179     2,026
+hold4     as hold2, with the copy stages                      1,519   341     1,860
+========  ==================================================  ======  ======  =====
 
 3. Causes and fixes
 ===================
@@ -156,12 +167,24 @@ net                                                                    up to 5.9
 The host_in class therefore stays open, at 576 cells from the tree stage.
 The code of the attempts was not kept.
 
-Internal and other ports. Of the internal endpoints below the margin before
-the repair, the largest groups are copies without logic between two gated
-branches: ``u_host_pipe`` first to second stage (171), ``u_regs``
-committed coefficients to their copies (336), shadow to committed
-words (40), and encoder t0 to t1 (27). The axil inputs (65) have the same
-cause as host_in on cfg_clk. None of these was changed.
+Internal and other ports. Of variant hold2's internal endpoints below the
+margin before the repair (622), most are copies without logic between two
+gated branches: ``u_host_pipe`` first to second stage (119), encoder t0 to
+t1 (69), shadow to committed words (41), and the committed coefficients to
+their copies in the TX and RX paths (316). The last cross from cfg_clk to
+core_clk, whose trees share no path inside the block, so on-chip variation
+acts on both insertion delays; they were left. Within one clock, a gate
+whose registers mostly copy one other gate's registers now moves onto that
+gate's clock net, so that the two share their path down to the gates,
+unless its registers move by more than 8 ps at FF (flow/clock_gate_skew.tcl):
+
+::
+
+  [INFO FLW-0945] 16 of 66 copying gates moved onto the clock net of the gate that they copy
+
+That took the internal cells from 659 to 518 at the tree stage. The axil
+inputs (65) have the same cause as host_in on cfg_clk; the other ports
+(tx_in, rx_in, tready) take 29 cells, all but two at global route.
 
 Repair session. With the restitch and the new SRAM clocks, the repair after
 the tree crashed in repair_design (signal 11 in dbNetwork::net), twice,
@@ -203,7 +226,8 @@ it left, not all that it saw.
 5. Global route
 ===============
 
-Global route of variant hold2, at 12 threads:
+Global route of variant hold2, at 12 threads (hold4 at 4 threads beside
+detailed route gave the same overflow):
 
 ::
 
@@ -211,19 +235,19 @@ Global route of variant hold2, at 12 threads:
   [INFO RSZ-0046] Found 435 endpoints with hold violations.
   [INFO RSZ-0032] Inserted 419 hold buffers.
 
-=======================  ===========  ============
-Figure                   run 20       run 21
-=======================  ===========  ============
-overflow                 0            0
-setup at SS              +9.6 ps      +11.9 ps
-hold at FF               +10.0 ps     +7.4 ps
-hold cells added         237          419
-standard cells           73,701       70,114
-design area              22,224 um2   21,854 um2
-=======================  ===========  ============
+=======================  ===========  ============  ============
+Figure                   run 20       hold2         hold4
+=======================  ===========  ============  ============
+overflow                 0            0             0
+setup at SS              +9.6 ps      +11.9 ps      +11.7 ps
+hold at FF               +10.0 ps     +7.4 ps       +9.5 ps
+hold cells added         237          419           341
+cells, taps aside        69,626       66,039        65,817
+standard-cell area       9,656.1 um2  9,286.5 um2   9,266.1 um2
+=======================  ===========  ============  ============
 
-Global route adds 165 hold cells on host_in and 177 internal, where run 20
-added 33 and 72. Its estimate puts the clock wires 31 ps (core_clk) and 20
+Global route adds 145 to 165 hold cells on host_in and 105 to 177
+internal, where run 20 added 33 and 72. Its estimate puts the clock wires 31 ps (core_clk) and 20
 ps (cfg_clk) later than the routed extraction, much as M5 did, so paths
 that the tree stage repaired with M6's estimate fall below the margin again
 at global route, on the wire-heavy gated branches most.

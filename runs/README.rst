@@ -44,7 +44,7 @@ Run  Record                      Stage         WNS ps    TNS ns    Hold ps  Over
 19   12_routed.rst               route probe   +9.9      0         +10.1    0                15,401 [c]  22,297      70,536
 20   13_closing.rst              global route  +9.6      0         +10.0    0                16,785 [c]  22,224      69,626
 20   13_closing.rst              routed, GDS   +21.3     0         +1.1     0                pass [e]    22,224      69,626
-21   14_hold_cells.rst           global route  +11.9     0         +7.4     0                n/a         21,854      66,039
+21   14_hold_cells.rst           global route  +11.7     0         +9.5     0                n/a         21,834      65,817
 ===  ==========================  ============  ========  ========  =======  ===============  ==========  ==========  ======
 
 Runs 08 and 09 are probes of the global router on placed databases without
@@ -85,7 +85,8 @@ second sign-off's figures of the routed block; [e] is sign-off's DRC, 3
 of 3 items in 83 of 414 windows. runs/signoff.csv now comes from run 20's
 sign-off run. Run 21 is record 14: run 20's placement with the new clock
 tree stage (restitched chains, SRAM clocks at their pins, the M6 clock
-estimate), as the flow reports it after global route and its repair. Runs
+estimate and the copy stages, variant hold4), as the flow reports it after
+global route and its repair. Runs
 18 and 19 took run 17's netlist and floorplan. Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
 placed without the routability loop, which gives the only overflow
 estimate. Run 06 is the committed settings on the latest RTL, with no

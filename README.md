@@ -120,20 +120,22 @@ stage and the hand-off, and no clean `make signoff` of main has run yet:
 
 - The scan chains are restitched by clock leaf after the tree, each SRAM
   clock has a buffer at its pin and leads the core_clk mean by 25 ps at
-  FF, and the tree stage estimates clock wires with M6's values, which
-  match the routed extraction. On run 20's placement (run 21,
-  runs/14_hold_cells.rst) the tree stage inserts 1,662 hold cells against
-  5,469, and global route 419 against 237 (2,081 in all, against 5,706).
+  FF, gates that copy another gate's registers share its clock net, and
+  the tree stage estimates clock wires with M6's values, which match the
+  routed extraction. On run 20's placement (run 21,
+  runs/14_hold_cells.rst) the tree stage inserts 1,519 hold cells against
+  5,469, and global route 341 against 237: 1,860 in all against 5,706,
+  421 of them on scan hops against 3,371.
 - The ECO check and swaps judge each mode SDC at each corner in a session
   of their own, and agree with sign-off within 0.01 ps on release 1.0's
   final database.
 - The hand-off adds shift-mode timing views, and the scan ports carry
   input and output delays in shift mode (doc/integration.rst, 4.3).
 
-Open in release 1.1: hold cells are above the 2,000 aimed at (global route
-adds 419, most on paths whose clocks the global-route estimate puts late),
-the host_in registers still need a hold cell on each bit (three attempts
-to clock them earlier, runs/14_hold_cells.rst), and the clean run.
+Open in release 1.1: the host_in registers still need a hold cell on each
+bit (three attempts to clock them earlier, runs/14_hold_cells.rst), global
+route adds 341 hold cells on paths that its clock estimate, 20 to 31 ps
+later than the extraction, puts below the margin, and the clean run.
 
 ## Building and testing
 
