@@ -415,7 +415,8 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        put the two trees 4.3 and 6.4 ps late against the same extraction
        (flow/post_cts.tcl).
      - run 21 (variant hold2): cfg_clk balanced 4.5 ps ahead of core_clk
-       at the tree stage
+       at the tree stage; routed and extracted, every crossing meets hold
+       at FF with the 10 ps margin before any swap (+15.3 and +14.0 ps)
    * - 39
      - The repair after the tree crashed (dbNetwork::net, signal 11) in the
        session that had restitched the chains and rebuilt the SRAM clocks,
@@ -460,13 +461,23 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        (flow/clock_gate_skew.tcl).
      - run 21 (variant hold4): 16 of 66 gates moved, internal hold cells
        659 to 518 at the tree stage
+   * - 43
+     - A restitched chain starts at the lowest flop of its south-west leaf
+       group, which its scan_in port buffer reaches over a long wire.
+       Global route put that wire at 26.6 ps and the extraction at 9.8 ps,
+       so the repair after global route left ``scan_in[2]`` -4.08 ps short
+       of hold at FF in mode shift.
+     - medium
+     - Open: the chains should start at the flop nearest their port
+       buffer, or those paths be repaired with the extracted wire.
+     - run 21 (variant hold2), ECO check of the routed database
 
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding
 24 from the first global route, findings 25 to 31 from the first
 sign-off run of the routed block (run 14), findings 32 to 34 from the
 routing and sign-off of run 18, finding 35 from the hand-off of run 20,
-and findings 36 to 42 from the hold-cell and hand-off work after release
+and findings 36 to 43 from the hold-cell and hand-off work after release
 1.0.
 
 3. Budget recomputation

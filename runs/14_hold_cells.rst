@@ -252,11 +252,65 @@ ps (cfg_clk) later than the routed extraction, much as M5 did, so paths
 that the tree stage repaired with M6's estimate fall below the margin again
 at global route, on the wire-heavy gated branches most.
 
-6. Next
+6. Routed
+=========
+
+Variant hold2 (the tree without the copy stages) was routed at 14 threads
+beside the other variants and CI: 17,005, 1,827, 1,108, 19, 5, 5 and 0
+violations after iterations 0 to 6, in 2 h 28 min (peak 31.2 GB), where run
+20 took 2 h 50 min at 12 threads from 16,785. The ECO check then timed the
+extracted database as sign-off does, before any swap:
+
+::
+
+  miss
+  balance         -8.56
+  setup_func_SS   14.79
+  hold_func_SS    14.73
+  hold_func_TT    10.81
+  hold_func_FF    4.95
+  setup_shift_SS  1984.37
+  hold_shift_SS   2.22
+  hold_shift_TT   -0.73
+  hold_shift_FF   -4.08
+
+Every core_clk and cfg_clk crossing meets hold at FF with the 10 ps margin
+before any swap (core_clk to cfg_clk +15.3 ps at worst, cfg_clk to
+core_clk +14.0 ps; run 20 read -0.2 ps there before its swap). cfg_clk
+lies 8.6 ps ahead of core_clk at SS, within the 15 ps of make
+check-port-clock, and 14.5 ps ahead at FF, as its delay is mostly cells.
+
+The miss is in mode shift, at the scan port boundary that the shift SDC now
+checks (integration notes, 4.3): ``scan_in[2]`` to the first flop of its chain
+(``u_rx_path.u_rebuild.g_out[3].data_q[38]``), -4.08 ps at FF. Global
+route put that port wire at 26.6 ps and the extraction at 9.8 ps, so the
+repair after global route saw 12.4 ps of slack. The restitched chain
+starts at the lowest flop of its south-west group, which the port buffer
+reaches over a long wire; run 20's chain starts had +0.4 ps under the same
+constraint. A swap cannot repair it, since the path holds only the LVT
+port buffer.
+
+``make hold-drift`` on variant hold2:
+
+::
+
+  step                   class           count  median      1%    0.2%   worst
+  global route to route  scan, to SI      7889    -0.6    -2.3    -4.4   -22.7
+  global route to route  internal         1751    -0.1    -3.4    -4.8    -5.6
+  global route to route  host_in           331    -0.7    -6.8   -11.2   -11.2
+  global route to route  all             10486    -0.5    -3.8    -7.2   -22.7
+  tree to route          all              9846    -0.1    -5.1    -9.2   -19.9
+
+The margin measured on run 21 agrees with run 20's (one endpoint in 500
+loses 7.2 ps from global route to route), and the worst losses are the
+long port wires of the scan inputs.
+
+7. Next
 =======
 
-- Route the kept tree and measure, with ``make hold-drift``, how many of
-  the cells that global route added the routed database needs.
+- Start each restitched chain at the flop nearest its scan_in port
+  buffer, or repair those paths with the extracted wire, and route the
+  kept tree (variant hold4) to see its figures.
 - Make the global-route estimate of clock wires match the extraction, or
   repair hold at the tree stage and global route with one estimate.
 - One clean ``make signoff`` of the new flow for release 1.1.

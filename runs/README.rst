@@ -45,6 +45,7 @@ Run  Record                      Stage         WNS ps    TNS ns    Hold ps  Over
 20   13_closing.rst              global route  +9.6      0         +10.0    0                16,785 [c]  22,224      69,626
 20   13_closing.rst              routed, GDS   +21.3     0         +1.1     0                pass [e]    22,224      69,626
 21   14_hold_cells.rst           global route  +11.7     0         +9.5     0                n/a         21,834      65,817
+21   14_hold_cells.rst           routed        +14.8     0         -4.1 [f] 0                0 [g]       21,854      66,039
 ===  ==========================  ============  ========  ========  =======  ===============  ==========  ==========  ======
 
 Runs 08 and 09 are probes of the global router on placed databases without
@@ -86,7 +87,10 @@ of 3 items in 83 of 414 windows. runs/signoff.csv now comes from run 20's
 sign-off run. Run 21 is record 14: run 20's placement with the new clock
 tree stage (restitched chains, SRAM clocks at their pins, the M6 clock
 estimate and the copy stages, variant hold4), as the flow reports it after
-global route and its repair. Runs
+global route and its repair. Its second row is variant hold2, the same
+without the copy stages, routed and timed by the ECO check (each mode SDC
+at each corner, extracted): [f] is hold at FF in mode shift, at a scan
+input, +4.95 ps in mode func; [g] is the router's count. Runs
 18 and 19 took run 17's netlist and floorplan. Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
 placed without the routability loop, which gives the only overflow
 estimate. Run 06 is the committed settings on the latest RTL, with no
