@@ -462,15 +462,19 @@ run that covers each one. Runs of the testbench are written as test=NAME.
      - run 21 (variant hold4): 16 of 66 gates moved, internal hold cells
        659 to 518 at the tree stage
    * - 43
-     - A restitched chain starts at the lowest flop of its south-west leaf
-       group, which its scan_in port buffer reaches over a long wire.
+     - Each chain's first flop lies 60 to 240 um from its scan_in port
+       buffer, and in run 21 the restitched chain 2 started on a late
+       gated branch.
        Global route put that wire at 26.6 ps and the extraction at 9.8 ps,
        so the repair after global route left ``scan_in[2]`` -4.08 ps short
        of hold at FF in mode shift.
      - medium
-     - Open: the chains should start at the flop nearest their port
-       buffer, or those paths be repaired with the extracted wire.
-     - run 21 (variant hold2), ECO check of the routed database
+     - The flow SDC gives the 32 scan inputs a minimum delay of -20 ps,
+       so that their repair keeps 20 ps more than the shift SDC asks
+       (flow/constraints/iseran_fec.flow.sdc). Every chain's port wire is
+       60 to 240 um long, in run 20 too, so the chains' order was left.
+     - run 21 (variant hold2): the flow SDC reads -24.1 ps on the routed
+       path, which its repair would now see; not yet run through the flow
 
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding

@@ -284,10 +284,10 @@ The miss is in mode shift, at the scan port boundary that the shift SDC now
 checks (integration notes, 4.3): ``scan_in[2]`` to the first flop of its chain
 (``u_rx_path.u_rebuild.g_out[3].data_q[38]``), -4.08 ps at FF. Global
 route put that port wire at 26.6 ps and the extraction at 9.8 ps, so the
-repair after global route saw 12.4 ps of slack. The restitched chain
-starts at the lowest flop of its south-west group, which the port buffer
-reaches over a long wire; run 20's chain starts had +0.4 ps under the same
-constraint. A swap cannot repair it, since the path holds only the LVT
+repair after global route saw 12.4 ps of slack. Every chain's first
+flop lies 60 to 240 um from its port buffer, in run 20 too, whose chain
+starts had +0.4 ps under the same constraint; chain 2 now starts on a
+gated branch 14 ps after the mean. A swap cannot repair it, since the path holds only the LVT
 port buffer.
 
 ``make hold-drift`` on variant hold2:
@@ -308,9 +308,11 @@ long port wires of the scan inputs.
 7. Next
 =======
 
-- Start each restitched chain at the flop nearest its scan_in port
-  buffer, or repair those paths with the extracted wire, and route the
-  kept tree (variant hold4) to see its figures.
+- The flow SDC now gives the 32 scan inputs a minimum delay of -20 ps, so
+  that the repairs keep 20 ps more on those paths than the shift SDC asks
+  (every chain's port wire is 60 to 240 um long, in run 20 as well); on
+  the routed path above it reads -24.1 ps. Route the kept tree (variant
+  hold4) with it to see its figures.
 - Make the global-route estimate of clock wires match the extraction, or
   repair hold at the tree stage and global route with one estimate.
 - One clean ``make signoff`` of the new flow for release 1.1.

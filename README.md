@@ -136,12 +136,11 @@ Variant hold2 of run 21 (the same tree without the copy stages) was routed
 in 2 h 28 min at 14 threads (run 20: 2 h 50 min at 12). Before any swap it
 meets setup (+14.8 ps at SS) and hold in mode func (+4.95 ps at FF), and
 every core_clk and cfg_clk crossing has the 10 ps margin; in mode shift,
-scan_in[2] misses hold by 4.08 ps at FF, since its restitched chain starts
-far from the port and global route put that wire 17 ps slower than the
-extraction.
+scan_in[2] misses hold by 4.08 ps at FF, since global route put its port
+wire 17 ps slower than the extraction. The flow SDC now gives the scan
+inputs 20 ps more hold to repair; no flow run has used it yet.
 
-Open in release 1.1: the chains' first flops near their scan_in ports,
-the host_in registers, which still need a hold cell on each bit (three
+Open in release 1.1: the host_in registers, which still need a hold cell on each bit (three
 attempts to clock them earlier, runs/14_hold_cells.rst), global route's
 clock estimate, 20 to 31 ps later than the extraction, which adds 341
 hold cells, and the clean run.
