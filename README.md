@@ -175,14 +175,15 @@ signoff/iseran_fec.toml` in both modes at every corner (at
 rewrites runs/signoff.csv),
 and then the project's own checks on the final netlist and database: gated
 flops, SLVT share, the four-state check, the scan shift simulation, the
-clock balance and port-register report, utilization and the three-load
-power.
+chain rules on the restitched chains (`make check-chains`), the clock
+balance and port-register report, utilization and the three-load power.
 
 `make handoff` writes the views for the NIC top level to build/handoff/
 from the final database of the same build, and reads every one back: GDS,
 LEF abstract, late and early Liberty for SS, TT and FF (one session a
-corner, from an SDC without a driving cell), the netlist, SPEF for each
-corner, the func and shift SDCs, the three-load power and gated-flop
+corner, from an SDC without a driving cell), shift-mode late and early
+Liberty for the same corners (from the shift SDC, with the scan arcs), the
+netlist, SPEF for each corner, the func and shift SDCs, the three-load power and gated-flop
 reports, the Liberty model against the flat block (`make handoff-compare`)
 and a generated MANIFEST.txt with the checksums, the run and the commit.
 It took about 40 minutes at two threads on run 20, beside the sign-off
@@ -192,7 +193,10 @@ run. A top level reads
 and `make handoff-excerpts` writes the short report excerpts for runs/.
 
 `make hold-cells` counts the hold cells of the global-routed database by
-the interface they delay (a report). Other targets: `make bench`, `make
+the interface they delay, and the scan hops by clock leaf (a report).
+`make hold-drift` times every hold endpoint near the margin at FF on the
+tree-stage, global-route and routed databases and gives how the slack
+moves between them, by class (a report, runs/14_hold_cells.rst). Other targets: `make bench`, `make
 mutants`, `make lint`, `make model`
 (Murphi, outside CI), `make place`, `make cts`, `make global-route`,
 `make route`, `make eco`, `make final`, `make gds`, `make checks NETLIST=...`.
@@ -200,9 +204,9 @@ Each flow stage runs again only when the content of its inputs changes.
 `make floorplan-gds` streams the floorplan database to GDS, so that
 `signoff run signoff/iseran_fec.toml --only drc -D stream=2_floorplan -D final=2_floorplan --out build/signoff/drc_floorplan`
 judges the grid's vias before any routing (its `gds/cells` item fails on
-a floorplan, whose cells are not placed). `make eco` times the routed
-database at every sign-off corner first (`ECO=auto`, the default) and, on a
-miss, swaps cells between the LVT and SLVT flavours, which share one layout,
+a floorplan, whose cells are not placed). `make eco` times the extracted routed
+database first as sign-off does, each mode SDC at each corner in a session
+of its own (`ECO=auto`, the default) and, on a miss, swaps cells between the LVT and SLVT flavours, which share one layout,
 so that no wire changes (flow/eco_swap.tcl). `ECO=0` copies the routed
 database, `ECO=swap` always swaps, and `ECO=1` repairs with buffers and a
 partial reroute (flow/eco.tcl), whose detailed route is not usable on this
