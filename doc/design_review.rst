@@ -588,3 +588,29 @@ Finding  Covered in release 1.0 by                                    Result
 
 Finding 31's fault also survives sign-off's mutant run (section 4), which
 cannot see a power-only change.
+
+6. Coverage in release 1.1
+==========================
+
+Findings 36 to 43 changed the clock tree stage, the flow SDC, the ECO
+check or the hand-off after release 1.0. The following table gives the
+run of release 1.1 that covers each one and its result. "Run 23" is the
+clean ``make signoff`` of 98f3270 with ``make handoff`` and the release
+run on the same build (runs/15_release_1_1.rst). Findings 1 to 35 are
+covered by the same groups and checks of run 23 as of run 20, and each
+passed.
+
+=======  ===========================================================  ===============================
+Finding  Run and check                                                Result
+=======  ===========================================================  ===============================
+36 - 43  run 23, tree stage and global route; make hold-cells         1,876 hold cells, 427 on scan
+                                                                      hops, 0 on SRAM pins
+36 - 43  run 23, make check-chains on the restitched database         32 chains, 290 to 306 flops
+36 - 43  run 23, ECO check by mode and corner; sign-off slack         pass before any swap; setup
+                                                                      +20.2 ps, hold +1.4 ps at FF
+36 - 43  run 23, make handoff (shift-mode views compared with flat)   pass
+=======  ===========================================================  ===============================
+
+The table groups the findings by the run and check that covers them
+rather than one row each; which of findings 36 to 43 each row covers is
+in runs/15_release_1_1.rst, sections 2 to 7.

@@ -1,13 +1,127 @@
 .. ============================================================================
-.. release_notes.rst : Iseran-FEC release 1.0 notes
+.. release_notes.rst : Iseran-FEC release notes
 .. ============================================================================
 
-==============================
-Iseran-FEC release 1.0 notes
-==============================
+==========================
+Iseran-FEC release notes
+==========================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Release
+-----------
+
+Release 1.1 hands the same block to the NIC top level with the hold cells
+taken back at their causes. It comes from run 23 (runs/15_release_1_1.rst):
+``make signoff`` on a clean checkout of 98f3270 with an empty build
+folder, which built the block to GDS and ended SIGNOFF PASS with every
+project check passing, then ``make handoff`` on the same build, then
+``signoff run signoff/iseran_fec.toml --release`` on the same build at
+36f1f5c, which ended SIGNOFF PASS (29 groups, its record group comparing
+23 figures with runs/signoff.csv). 36f1f5c adds only runs/signoff.csv
+from run 23. The function, the ports, the registers and the testbench are
+those of release 1.0. Release 1.0 stays buildable from commit 9100ed0
+(section 2.1).
+
+1.2 Changes
+-----------
+
+- The scan chains are restitched after the clock tree and before its hold
+  repair, in the order of the clock leaf that drives each flop, keeping
+  every chain rule: 8,422 hops within one leaf group and 1,155 between
+  groups, against 3,191 and 6,386 as placed.
+- Each SRAM clock pin has a buffer of its own, tapped so that the SRAM
+  clock leads the core_clk mean by 25 to 33 ps at FF.
+- A clock gate whose registers copy another gate's registers without logic
+  moves onto that gate's clock net (16 of 66 such gates).
+- The tree stage estimates clock wires with M6's RC, as the routed
+  extraction gives it, and runs its repair in a session of its own.
+- The ECO check and swaps time each mode SDC at each corner in a session
+  of their own, as sign-off does.
+- The shift SDC gives the scan ports input and output delays (7.5 ns
+  maximum, 0 minimum) on their chain's clock, and the flow SDC gives the
+  scan inputs a minimum delay of -20 ps.
+- The hand-off adds a shift-mode timing model at each corner, late and
+  early, read back and compared with the flat block.
+- The README picture's pin labels no longer overlap on the west edge.
+
+1.3 Contents
+------------
+
+The views of release 1.0 (section 2.2), written from run 23, and in
+addition:
+
+=========================================  ============================================
+File                                       Contents
+=========================================  ============================================
+``iseran_fec_shift_{ss,tt,ff}.lib``        late shift-mode timing view of each corner
+``iseran_fec_shift_{ss,tt,ff}_early.lib``  early shift-mode timing view of each corner
+``iseran_fec_shift_model_vs_flat.rpt``     shift-mode views against the flat block
+=========================================  ============================================
+
+1.4 Figures
+-----------
+
+Run 23 against run 20 (release 1.0):
+
+===============================  ==============================  ====================  ====================
+Figure                           Target                          Release 1.1 (run 23)  Release 1.0 (run 20)
+===============================  ==============================  ====================  ====================
+hold cells, scan hops            fewer than 500                  427                   3,371
+hold cells, SRAM pins                                            0                     966
+hold cells, host_in                                              719                   609
+hold cells, internal                                             642                   677
+hold cells, other ports                                          88                    83
+hold cells, total                fewer than 2,000                1,876                 5,706
+placed cells                                                     65,836                69,626
+standard-cell area                                               9,267.7 um2           9,656.1 um2
+full-load power, SS              lower than release 1.0          24.200 mW             24.46 mW
+quarter-load power               at most 40% of full load        7.480 mW, 30.9%       7.43 mW, 30.4%
+idle power                       at most 15% of full load        3.189 mW, 13.2%       3.11 mW, 12.7%
+setup slack at SS                not negative                    +20.2 ps              +21.3 ps
+hold slack at FF, func           not negative                    +1.4 ps               +1.1 ps
+hold slack at FF, shift          not negative                    +1.4 ps               +1.1 ps
+ECO swaps                                                        none                  1
+static IR drop                   3% per rail                     2.92%                 2.45%
+clock slew                       at most 60 ps                   25.7 ps               30.7 ps
+cfg_clk against core_clk         within 15 ps                    -7.7 ps at SS         +6.9 ps at SS
+sign-off                         SIGNOFF PASS                    SIGNOFF PASS          SIGNOFF PASS
+release run                      no open item                    SIGNOFF PASS          SIGNOFF PASS
+===============================  ==============================  ====================  ====================
+
+The hold cells are ``make hold-cells`` on the global-routed database; the
+power figures are the project's power check on the final netlist and
+SPEF at SS (standard cells only).
+
+1.5 Known limitations
+---------------------
+
+- The limitations of release 1.0 (section 2.4) stand, except the hold
+  cells and the binding crossing: hold at FF is now +1.4 ps on a scan hop
+  between two leaf groups (func) and on the scan_in[0] port path (shift).
+- The static IR drop is 2.92%, closer to the 3% limit than 1.0's 2.45%.
+- The cfg_clk to core_clk crossings were not timed apart from the other
+  paths; they meet hold, and how much margin they keep is not known.
+- The figures of the integration notes (insertion delays, port windows,
+  views against the flat block, power and IR drop) are release 1.0's;
+  run 23's hand-off reports hold 1.1's.
+
+1.6 Open items
+--------------
+
+- host_in takes 719 hold cells; three attempts to clock its stage-1
+  registers earlier were not kept (runs/14_hold_cells.rst).
+- Global route's clock estimate is 20 to 31 ps later than the
+  extraction and adds 350 hold cells.
+- The NIC's points of section 2.5 are still open.
+- signoff/pending is empty at the release.
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 hands ``iseran_fec``, the erasure-coding engine of one 200G
 plane, to the NIC top level as a hard ASAP7 block at 1.0 GHz. It is built by
@@ -32,8 +146,8 @@ checkout 9100ed0``, ``make signoff SIGNOFF_JOBS=12`` (about 5 hours at 12
 threads) and ``make handoff``. Later commits change the flow, so the same
 commands on them give another layout.
 
-2. Contents
-===========
+2.2 Contents
+------------
 
 The release contains the views given in the following table.
 
@@ -61,8 +175,8 @@ insertion delays, the reset behavior, the IR-drop share and the open
 questions for the NIC. The interface datasheet specifies the ports and
 registers.
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The figures of the release are given in the following table, all from run
 20 (sign-off run, the project's checks and the hand-off reports).
@@ -91,8 +205,8 @@ The clock insertion delays, the port windows at each corner and the
 comparison of the timing views with the flat block are in the integration
 notes (sections 3.2, 4.2 and 5.2), also from run 20.
 
-4. Known limitations
-====================
+2.4 Known limitations
+---------------------
 
 - Hold inside the block is +1.1 ps at FF, on a crossing from a core_clk
   counter to the cfg_clk read-data register. The block meets it alone;
@@ -122,8 +236,8 @@ notes (sections 3.2, 4.2 and 5.2), also from run 20.
   the four hours that the closure aimed at; detailed route is 2 h 57 min
   of it.
 
-5. Open items
-=============
+2.5 Open items
+--------------
 
 - The NIC has still to confirm the points of section 14 of the integration
   notes: flag 29 on the first beat from the transport and the MAC, the

@@ -46,6 +46,8 @@ Run  Record                      Stage         WNS ps    TNS ns    Hold ps  Over
 20   13_closing.rst              routed, GDS   +21.3     0         +1.1     0                pass [e]    22,224      69,626
 21   14_hold_cells.rst           global route  +11.7     0         +9.5     0                n/a         21,834      65,817
 21   14_hold_cells.rst           routed        +14.8     0         -4.1 [f] 0                0 [g]       21,854      66,039
+23   15_release_1_1.rst          global route  +12.4     0         +9.6     0                17,139 [c]  21,835      69,919
+23   15_release_1_1.rst          routed, GDS   +20.2     0         +1.4     0                pass [h]    21,835      69,919
 ===  ==========================  ============  ========  ========  =======  ===============  ==========  ==========  ======
 
 Runs 08 and 09 are probes of the global router on placed databases without
@@ -90,7 +92,12 @@ estimate and the copy stages, variant hold4), as the flow reports it after
 global route and its repair. Its second row is variant hold2, the same
 without the copy stages, routed and timed by the ECO check (each mode SDC
 at each corner, extracted): [f] is hold at FF in mode shift, at a scan
-input, +4.95 ps in mode func; [g] is the router's count. Runs
+input, +4.95 ps in mode func; [g] is the router's count. Run 23 is
+record 15, the clean run of release 1.1: its first row is the flow's
+report after global route and its repair, with the first detailed-route
+iteration's count [c]; its second row is sign-off's (setup at SS, hold at
+FF in both modes), and [h] is sign-off's drc, routing and lvs groups, all
+passing; runs/signoff.csv now comes from its sign-off run. Runs
 18 and 19 took run 17's netlist and floorplan. Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
 placed without the routability loop, which gives the only overflow
 estimate. Run 06 is the committed settings on the latest RTL, with no

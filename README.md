@@ -11,7 +11,7 @@ ASAP7 block at 1.0 GHz with about 56,000 standard cells and eight
 
 ![Placed layout by unit](runs/layout_units.png)
 
-The final block of run 20, the closing run (runs/13_closing.rst), from
+The final block of run 23, the clean run of release 1.1 (runs/15_release_1_1.rst), from
 `make picture-units`: the eight SRAMs in pairs at the corners (outlined),
 the registers of each unit in a colour of its own, and the pin groups by
 edge, each with a ruler along its span. The TX path (green) lies to the
@@ -37,113 +37,80 @@ records.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| TX throughput, workload | at least 1.0 beat/cycle | 1.000 | run 20 release run (bench, da977da) | met |
-| RX throughput, workload | at least 1.0 beat/cycle | 1.000 | run 20 release run (bench, da977da) | met |
-| TX throughput, four interleaved blocks | 1.0 beat/cycle | 768 beats in 768 cycles | run 20 release run (bench, da977da), test=ordering | met |
-| TX data latency | at most 4 cycles | 4 (3 in the workload run) | run 20 release run (bench, da977da) | met |
-| RX data latency | at most 4 cycles | 3 (2 in the workload run) | run 20 release run (bench, da977da) | met |
-| Host-write bus latency | exactly 2 cycles | 2 | run 20 release run (bench, da977da) | met |
-| Rebuild lanes | 16 to 32 | 16 | run 20 release run (bench, da977da) | met |
-| Rebuild lane-cycles per fragment | at most 1024 | 1016 (63.5 x 16) | run 20 release run (bench, da977da) | met |
-| RX backlog behind a link that cannot pause | the 565 beats that the datasheet asks of the MAC | 550 (four evictions) | run 20 release run (bench, da977da), test=link | met |
-| Coverage, all runs | 90% of lines and branches | 99.6% lines, 98.7% branches | run 20 release run (coverage) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | default draw 30 of 30, 19 of 20 (run 20 release run); seed 2 29 of 30, 20 of 20; seed 3 29 of 30, 19 of 20 (function, bench of a553a89); survivors in doc/design_review.rst | run 20 release run (mutants); function | met |
-| Cells, synthesized | 57,000 planned (first estimate 50,000); locked ceiling 114,000 | 57,213 by sign-off's count, 1.004 of the planned size, 0.50 of the ceiling | run 20 sign-off, size | met |
-| Die area | at most 40,000 um2 (locked goal) | 39,960 um2 by sign-off's count (222.995 x 179.196 um die, core 218.92 x 174.96 um) | run 20 sign-off, goals | met |
-| Setup slack at SS, 1.0 GHz | not negative | +21.3 ps routed and extracted, mode func (rx_in_tvalid to u_rx_path.ready); run 14 was -32.6 ps | run 20 (runs/13_closing.rst) | met |
-| Hold slack at FF | not negative | +1.1 ps routed and extracted in both modes (u_regs.g_counter[13].count[25], core_clk, to u_regs.axil_rdata[25], cfg_clk), +4.2 ps at TT; run 14 was -9.0 ps | run 20 (runs/13_closing.rst) | met |
-| Setup and hold, routed, every mode and corner | no violation | 39 of 39 slack items pass, modes func and shift at SS, TT and FF | run 20 sign-off | met |
-| Global route overflow | none | 0 tiles, without -allow_congestion, after the repair, with M2 and M3 kept for pin access | run 20 | met |
-| Detailed route violations | none | 0 after the 7th iteration (16,785 after the first), 2 h 50 min of routing at 12 threads | run 20 | met |
-| Port budgets (400/450/550 ps, 1.0 ns) | as locked | sign-off sdc check, 21 of 21 items; constrained 19 of 19 | run 20 sign-off | met |
-| Port registers near the mean clock arrival | sign-off's window | sign-off clocks check passes it (port skew 30.7 ps) | run 20 sign-off | met |
-| cfg_clk tree balanced to core_clk | within 15 ps (scripts/check_port_clock.tcl) | +6.9 ps routed and extracted at SS (359.1 against 352.2 ps), after the ECO stage took one cfg_clk balance buffer to SLVT (10.3 ps before); run 14 was +38.9 ps | run 20, make check-port-clock | met |
-| Gated flops | at least 90% | 98.4% (9,458 of 9,613) | run 20 final netlist, make check-gated | met |
-| SLVT share | at most 32% of cells | 4.1% (2,846 of 69,626) | run 20 final netlist, make check-slvt | met |
+| TX throughput, workload | at least 1.0 beat/cycle | 1.000 | run 23 release run (bench, 36f1f5c) | met |
+| RX throughput, workload | at least 1.0 beat/cycle | 1.000 | run 23 release run (bench, 36f1f5c) | met |
+| TX throughput, four interleaved blocks | 1.0 beat/cycle | 768 beats in 768 cycles | run 23 release run (bench, 36f1f5c), test=ordering | met |
+| TX data latency | at most 4 cycles | 4 (3 in the workload run) | run 23 release run (bench, 36f1f5c) | met |
+| RX data latency | at most 4 cycles | 3 (2 in the workload run) | run 23 release run (bench, 36f1f5c) | met |
+| Host-write bus latency | exactly 2 cycles | 2 | run 23 release run (bench, 36f1f5c) | met |
+| Rebuild lanes | 16 to 32 | 16 | run 23 release run (bench, 36f1f5c) | met |
+| Rebuild lane-cycles per fragment | at most 1024 | 1016 (63.5 x 16) | run 23 release run (bench, 36f1f5c) | met |
+| RX backlog behind a link that cannot pause | the 565 beats that the datasheet asks of the MAC | 550 (four evictions) | run 23 release run (bench, 36f1f5c), test=link | met |
+| Coverage, all runs | 90% of lines and branches | 99.6% lines, 98.7% branches | run 23 release run (coverage) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | default draw 30 of 30, 19 of 20 (run 23 release run); seed 2 29 of 30, 20 of 20; seed 3 29 of 30, 19 of 20 (function, bench of a553a89); survivors in doc/design_review.rst | run 23 release run (mutants); function | met |
+| Cells, synthesized | 57,000 planned (first estimate 50,000); locked ceiling 114,000 | 57,213 by sign-off's count, 1.004 of the planned size, 0.50 of the ceiling | run 23 sign-off, size | met |
+| Die area | at most 40,000 um2 (locked goal) | 39,960 um2 by sign-off's count (222.995 x 179.196 um die, core 218.92 x 174.96 um) | run 23 sign-off, goals | met |
+| Standard-cell area | (not a limit) | 9,267.7 um2 by sign-off's count; release 1.0 9,656.1 um2 | run 23 sign-off, runs/signoff.csv | recorded |
+| Placed cells | (not a limit) | 65,836 (final netlist); release 1.0 69,626 | run 23, make check-slvt | recorded |
+| Hold cells | fewer than 2,000, fewer than 500 on scan hops (release 1.1) | 1,876 (1,526 tree stage, 350 global route), 427 on scan hops; release 1.0 5,706 and 3,371 | run 23, make hold-cells | met |
+| Full-load standard-cell power | lower than release 1.0's 24.46 mW | 24.200 mW at SS, final netlist and SPEF | run 23, make signoff (check-power) | met |
+| Setup slack at SS, 1.0 GHz | not negative | +20.2 ps routed and extracted, mode func (tx_in_tuser[29] to an operand clock-gate enable of the encoder); release 1.0 +21.3 ps | run 23 (runs/15_release_1_1.rst) | met |
+| Hold slack at FF | not negative | +1.4 ps routed and extracted in both modes, before any ECO swap: func on a scan hop between two leaf groups (u_host_pipe.g_group[0].first_data[8] to u_host_pipe.g_group[6].second_data[39] SI), shift on scan_in[0]; release 1.0 +1.1 ps after one swap | run 23 (runs/15_release_1_1.rst) | met |
+| Setup and hold, routed, every mode and corner | no violation | 42 of 42 slack items pass, modes func and shift at SS, TT and FF | run 23 sign-off | met |
+| Global route overflow | none | 0 tiles, without -allow_congestion, after the repair, with M2 and M3 kept for pin access (usage 33.60%) | run 23 | met |
+| Detailed route violations | none | 0 after the 7th iteration (17,139 after the first), 48 min 36 s of routing at 12 threads | run 23 | met |
+| Port budgets (400/450/550 ps, 1.0 ns) | as locked | sign-off sdc check, 21 of 21 items; constrained 19 of 19 | run 23 sign-off | met |
+| Port registers near the mean clock arrival | sign-off's window | sign-off clocks check passes it (port skew 47.0 ps; release 1.0 30.7 ps) | run 23 sign-off | met |
+| cfg_clk tree balanced to core_clk | within 15 ps (scripts/check_port_clock.tcl) | -7.7 ps routed and extracted at SS (347.3 against 355.0 ps), no ECO swap; release 1.0 +6.9 ps after one swap | run 23, make check-port-clock | met |
+| Gated flops | at least 90% | 98.4% (9,458 of 9,613) | run 23 final netlist, make check-gated | met |
+| SLVT share | at most 32% of cells | 4.3% (2,838 of 65,836) | run 23 final netlist, make check-slvt | met |
 | Starting utilization, aspect | 52%, 1.25:1 | 52.1%, core 218.92 x 174.96 um (1.251:1) | run 11, scripts/check_floorplan.tcl | met |
-| Static IR drop | 3% per rail | 2.45% VSS (15.5 mV), 1.85% VDD, at 71.2 mW | run 20 sign-off ir | met |
-| Idle power | at most 15% of full load | 12.7% (3.11 of 24.46 mW standard cells), final netlist and SPEF | run 20, make handoff (check-power) | met |
-| Quarter-load power, row one only | at most 40% of full load | 30.4% (7.43 mW), as above | run 20, make handoff (check-power) | met |
-| Scan chains | at most 500 flops, one domain each | 32 chains of 292 to 301 flops, 9,609 flops | run 20 scan_chains.txt | met |
-| Scan shift through every chain | every chain returns its pattern | 32 chains pass, up to 301 flops, final netlist | run 20, make check-scan | met |
-| Slew at every pin | Liberty and SDC limits | no violation in any mode or corner, routed and extracted; run 14 had 520 pins over 320 ps | run 20 sign-off electrical | met |
-| Clock slew | at most 60 ps | 30.7 ps at most on the 9,613 flop clock pins; run 14 had 94.2 ps on 13 | run 20 sign-off clocks | met |
-| Control outputs known after reset | none unknown | none unknown; scan_out held low while test_mode is 0 | run 20 final netlist, make check-xprop | met |
-| DRC, LVS, routing | clean | DRC 3 of 3 items in 83 of 414 windows (39,180 markers in 14 rules that stock blocks break too are not judged); LVS 7 of 7 (pins traced, no device deck); routing 5 of 5 | run 20 sign-off | met |
-| Sign-off | SIGNOFF PASS from one clean `make signoff` | SIGNOFF PASS, 28 groups passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every project check passes | run 20: `make signoff` of abf65fc from an empty build folder | met |
-| Release run | nothing open | SIGNOFF PASS, 29 groups passed, record 23 of 23 against runs/signoff.csv, 35 min at 12 jobs | run 20: `signoff run --release` on the same build, at da977da | met |
-| Clean `make signoff`, run time | about 4 hours (closure) | 4 h 56 min at 12 threads: 4 h 04 min to GDS (detailed route 2 h 57 min), sign-off run 34 min, own checks 17 min | run 20 | missed |
+| Static IR drop | 3% per rail | 2.92% (18.4 mV) at 71.0 mW; release 1.0 2.45% | run 23 sign-off ir | met |
+| Idle power | at most 15% of full load | 13.2% (3.189 of 24.200 mW standard cells), final netlist and SPEF; release 1.0 12.7% (3.11 of 24.46 mW) | run 23, make signoff (check-power) | met |
+| Quarter-load power, row one only | at most 40% of full load | 30.9% (7.480 mW), as above; release 1.0 30.4% (7.43 mW) | run 23, make signoff (check-power) | met |
+| Scan chains | at most 500 flops, one domain each | 32 chains of 290 to 306 flops, 9,609 flops, restitched by clock leaf | run 23, make check-chains | met |
+| Scan shift through every chain | every chain returns its pattern | 32 chains pass, up to 306 flops, final netlist | run 23, make check-scan | met |
+| Slew at every pin | Liberty and SDC limits | no violation in any mode or corner, routed and extracted | run 23 sign-off electrical | met |
+| Clock slew | at most 60 ps | 25.7 ps at most; release 1.0 30.7 ps | run 23 sign-off clocks | met |
+| Control outputs known after reset | none unknown | none unknown; scan_out held low while test_mode is 0 | run 23 final netlist, make check-xprop | met |
+| DRC, LVS, routing | clean | DRC 3 of 3 items (38,452 markers in rules that stock blocks break too are not judged); LVS 7 of 7 (pins traced, no device deck); routing 5 of 5 | run 23 sign-off | met |
+| Sign-off | SIGNOFF PASS from one clean `make signoff` | SIGNOFF PASS, 28 groups passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every project check passes | run 23: `make signoff` of 98f3270 from an empty build folder | met |
+| Release run | nothing open | SIGNOFF PASS, 29 groups passed, record 23 of 23 against runs/signoff.csv, 13 min 19 s at 12 jobs | run 23: `signoff run --release` on the same build, at 36f1f5c | met |
+| Clean `make signoff`, run time | about 4 hours (closure) | 1 h 37 min at 12 threads: 1 h 14 min to GDS (detailed route 51 min), sign-off run 14 min, own checks 8 min, on a machine about three times as fast per core as run 20's (4 h 56 min there) | run 23 | met on this machine |
 
 ## Status
 
-Release 1.0 is run 20 (runs/13_closing.rst, doc/release_notes.rst): one
-`make signoff` on a clean checkout of abf65fc from an empty build folder
-built the block to GDS in 4 h 04 min at 12 threads and ended SIGNOFF PASS
-in both modes at every corner, with every project check passing: gated
-flops, SLVT share, four-state, scan shift, clock balance and port
-registers, utilization and three-load power. `make handoff` then wrote and
-read back the views from the same build, and `signoff run --release`
-ended SIGNOFF PASS (29 groups, the record check among them). signoff/pending is empty. The fixes of run 14's
-misses (runs/11_closure.rst, runs/12_routed.rst) all hold:
+Release 1.1 is run 23 (runs/15_release_1_1.rst, doc/release_notes.rst):
+one `make signoff` on a clean checkout of 98f3270 from an empty build
+folder built the block to GDS in 1 h 14 min at 12 threads and ended
+SIGNOFF PASS in both modes at every corner, with every project check
+passing. `make handoff` then wrote and read back the views, the shift-mode
+timing models among them, and `signoff run --release` at 36f1f5c ended
+SIGNOFF PASS (29 groups, record 23 of 23). signoff/pending is empty.
 
-- Setup +21.3 ps at SS (run 14: -32.6 ps): the flow SDC limits fanout to
-  20, and global route is followed by the flow's repair again.
-- Hold +1.1 ps at FF in both modes (run 14: -9.0 ps), on a core_clk to
-  cfg_clk crossing; the u_regs counters' clock gates and leaf buffers are
-  placed by their registers.
-- Slew: no violation (run 14: 520 pins): scan_en is a tree of 512 groups
-  of at most 20 SE pins, built before the clock tree.
-- Clock slew 30.7 ps at most (run 14: 94.2 ps); cfg_clk 6.9 ps from
-  core_clk (run 14: 38.9 ps), after the ECO stage took one of its balance
-  buffers to SLVT.
-- scan_out is held low while test_mode is 0, and the four-state check
-  passes on the final netlist.
+Against release 1.0 (run 20, commit 9100ed0):
 
-Open: a clean `make signoff` takes 4 h 56 min against the four hours that
-the closure asks for, since detailed route still takes 2 h 57 min, most of
-it M2 pin access in the packed middle band (global route keeping M2 and M3
-free took 15 minutes off; cell padding took 10% off the first iteration,
-run 19, and was not kept). The 5,706 hold cells (8% of the cells) were not
-reduced: 59% sit on scan hops below the flow's hold margin (`make
-hold-cells`). The ECO stage can only swap LVT and SLVT flavours, so it
-cannot repair a hold miss on a path without an SLVT cell, and it judges
-with the flow SDC rather than sign-off's two modes. Hold at FF is +1.1 ps,
-which a top level timing the block flat may read a few ps lower
-(doc/integration.rst, section 4.2).
+- Hold cells 1,876 against 5,706, 427 of them on scan hops against 3,371:
+  the scan chains are restitched by clock leaf after the tree, each SRAM
+  clock leads the core_clk mean at FF (SRAM class 966 to 0), and gates
+  that copy another gate's registers share its clock net.
+- Placed cells 65,836 against 69,626, standard-cell area 9,267.7 against
+  9,656.1 um2, full-load standard-cell power 24.200 against 24.46 mW
+  (idle 13.2%, quarter load 30.9% of it).
+- Setup +20.2 ps at SS (+21.3), hold +1.4 ps at FF in both modes (+1.1),
+  met before any ECO swap; the ECO check and swaps judge each mode SDC at
+  each corner as sign-off does.
+- The shift SDC gives the scan ports input and output delays, and the
+  hand-off adds shift-mode timing views (doc/integration.rst, 4.3).
 
-### Release 1.1, in progress
-
-The figures above are release 1.0's. Release 1.0 is commit 9100ed0, whose
-layout was built from abf65fc; `git checkout 9100ed0 && make signoff`
-rebuilds it (doc/release_notes.rst). Main has since changed the clock tree
-stage and the hand-off, and no clean `make signoff` of main has run yet:
-
-- The scan chains are restitched by clock leaf after the tree, each SRAM
-  clock has a buffer at its pin and leads the core_clk mean by 25 ps at
-  FF, gates that copy another gate's registers share its clock net, and
-  the tree stage estimates clock wires with M6's values, which match the
-  routed extraction. On run 20's placement (run 21,
-  runs/14_hold_cells.rst) the tree stage inserts 1,519 hold cells against
-  5,469, and global route 341 against 237: 1,860 in all against 5,706,
-  421 of them on scan hops against 3,371.
-- The ECO check and swaps judge each mode SDC at each corner in a session
-  of their own, and agree with sign-off within 0.01 ps on release 1.0's
-  final database.
-- The hand-off adds shift-mode timing views, and the scan ports carry
-  input and output delays in shift mode (doc/integration.rst, 4.3).
-
-Variant hold2 of run 21 (the same tree without the copy stages) was routed
-in 2 h 28 min at 14 threads (run 20: 2 h 50 min at 12). Before any swap it
-meets setup (+14.8 ps at SS) and hold in mode func (+4.95 ps at FF), and
-every core_clk and cfg_clk crossing has the 10 ps margin; in mode shift,
-scan_in[2] misses hold by 4.08 ps at FF, since global route put its port
-wire 17 ps slower than the extraction. The flow SDC now gives the scan
-inputs 20 ps more hold to repair; no flow run has used it yet.
-
-Open in release 1.1: the host_in registers, which still need a hold cell on each bit (three
-attempts to clock them earlier, runs/14_hold_cells.rst), global route's
-clock estimate, 20 to 31 ps later than the extraction, which adds 341
-hold cells, and the clean run.
+Open: host_in still takes 719 hold cells after three attempts to clock
+its stage-1 registers earlier (runs/14_hold_cells.rst); global route's
+clock estimate, 20 to 31 ps later than the extraction, adds 350 hold
+cells; static IR drop rose to 2.92% of the 3% limit (2.45% in 1.0); the
+cfg_clk to core_clk crossings were not timed apart, so their hold margin
+is not known beyond being met. The figures of doc/integration.rst
+(insertion delays, port windows, views against the flat block, power and
+IR) are still release 1.0's; run 23's hand-off reports hold 1.1's.
 
 ## Building and testing
 
