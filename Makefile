@@ -80,7 +80,7 @@ SIGNOFF_OUT    ?= build/signoff/full
 SIGNOFF_JOBS   ?= 6
 # --record rewrites runs/signoff.csv from the run
 SIGNOFF_ARGS   ?=
-SIGNOFF_CHECKS  = check-gated check-slvt check-xprop check-scan check-chains check-port-clock check-utilization check-power
+SIGNOFF_CHECKS  = check-gated check-slvt check-xprop check-scan check-chains check-spares check-port-clock check-utilization check-power
 
 .PHONY: signoff picture picture-routed picture-units
 signoff: gds

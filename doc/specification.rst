@@ -406,6 +406,58 @@ via stack to the mesh takes the horizontal tracks of a pin's routing tile.
 Strap widths, pitches and via stacks are sized from the static IR-drop
 budget of section 10.8.
 
+7.6 Spare cells
+---------------
+
+Islands of spare cells stand in the base layers over the whole
+standard-cell area, so that a fix after tape-out can be made in metal only.
+They are placed by ``flow/spare_cells.tcl``, the hook before the placement
+repair (``PRE_RESIZE_TCL``), after global placement and scan stitching. The
+islands lie on a diamond lattice of 20 um, found from the core, the rows and
+the fixed cells of the database, and further islands are added until every
+row lies within 22 um (Manhattan) of one. This keeps 3 um of the 25 um reach
+for the 2 um sampling. On the build of release 1.1's sources this gave 49
+islands of 13 cells, 637 cells and 80.7 um2. They were 1.03% of the placed
+cells at detailed placement and 0.96% after the repair at global route, and
+no logic cell lay further than 20.7 um from an island.
+
+Each island holds the cells in the following table, in two abutting rows.
+
+=============  ==========================  =====  ===================
+Role           Master                      Count  Inputs tied to
+=============  ==========================  =====  ===================
+Tie cells      TIEHIx1, TIELOx1            1 + 1  (outputs)
+Inverters      INVx2                       2      TIEHI
+Buffer         BUFx2                       1      TIEHI
+NAND, NOR      NAND2x1, NOR2x1             1 + 1  TIEHI
+AOI, OAI       AOI21x1, OAI21x1            1 + 1  TIEHI
+XOR            XOR2x2                      2      TIEHI
+Scan flop      SDFHx1                      1      TIELO
+Clock gate     ICGx2                       1      TIELO
+=============  ==========================  =====  ===================
+
+Every master is the LVT flavour. Every input is tied to a tie cell of its
+own island, and every output is open. The cells are named
+``spare_ISLAND_ROLE``, are FIRM, so that legalization moves other cells
+around them, and are dont_touch together with their tie nets. The flop is
+the exception to dont_touch, because the tree builder stops (ODB-0370) on a
+dont_touch flop. Its tied clock keeps it off every timing path, so no
+repair reaches it. The spares are placed after the chains are stitched and
+are not on the chain lists, so the restitch after the tree leaves them off
+the chains too. The chain rules and the scan shift simulation pass over
+them by name, and the gated-flop share, the SLVT share and the power count
+them as they are (each spare flop is an ungated flop). The flow lists the
+spares as placed in ``spare_cells.txt`` beside its results.
+
+``make check-spares`` reads a database from detailed placement on and fails
+when the reach exceeds 25 um, when the spares are under 0.9% or over 1.5%
+of the placed cells, or when a spare has an input that is not tied to its
+own island, an output that drives anything, a pin on a clock net, a place on
+a scan chain, or has lost its dont_touch, place or master.
+``make check-spares-fails`` shows it failing on a removed island and on a
+spare output that drives a load. The hand-off lists the spares by island in
+``iseran_fec_spares.rpt``.
+
 8. Clocking
 ===========
 

@@ -82,6 +82,7 @@ export PLACE_DENSITY          ?= 0.55
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 0
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL          = $(FLOW_DIR)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/supply_connect.tcl
 
 # ============================================================================

@@ -500,10 +500,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
-# Every scan flop belongs to exactly one chain.
+# Every scan flop belongs to exactly one chain. The spare flops of the base
+# layers (spare_*) are kept off the chains, with every input tied, for
+# metal-only fixes.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
     if {![dict exists $on_chain [$inst getName]]} {
       incr chain_failures

@@ -19,6 +19,7 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endm
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
 CELL_NAME = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+$")
+SPARE_PREFIX = "spare_"
 
 # ============================================================================
 # Own cell models
@@ -272,8 +273,12 @@ def main():
             if not match or not SCAN_FLOP.match(match.group(1)):
                 failures.append(f"chain {chain} lists {instance}, which is {cell or 'missing'} in the netlist")
             listed.add(instance)
+    # The spare flops of the base layers (spare_*) stand outside the chains
+    # with every input tied, so that a metal-only fix can take them. Every
+    # other scan flop must be listed.
     unlisted = [name for name, cell in cells.items()
-                if CELL_NAME.match(cell) and SCAN_FLOP.match(CELL_NAME.match(cell).group(1)) and name not in listed]
+                if CELL_NAME.match(cell) and SCAN_FLOP.match(CELL_NAME.match(cell).group(1))
+                and name not in listed and not name.startswith(SPARE_PREFIX)]
     if unlisted:
         failures.append(f"{len(unlisted)} scan flops of the netlist are on no listed chain, such as {unlisted[0]}")
 
