@@ -235,6 +235,16 @@ foreach entry $sram_clock_pins {
 # pins that global routing would have shown 30 to 45 ps better.
 set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
+
+# The pin buffers keep six rows from the core's top and bottom edges. The
+# edge row's outer rail is the grid's weakest in the columns between SRAMs,
+# and with these buffers on it release 1.1's static drop peaked there, 18.4
+# mV on VSS at sram_clock_buffer_4 against 10 to 13.6 mV along the same
+# rail without them.
+set core_box    [$block getCoreArea]
+set edge_margin [expr {6 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set lowest_y    [expr {[$core_box yMin] + $edge_margin}]
+set highest_y   [expr {[$core_box yMax] - $edge_margin - [$sram_master getHeight]}]
 set ::sram_clock_drivers {}
 dict for {net_name pins} $sram_taps {
   set net    [$block findNet $net_name]
@@ -254,7 +264,7 @@ dict for {net_name pins} $sram_taps {
     $branch setSigType CLOCK
     $wire_buffer setLocation $dx $dy
     lassign [$pin getAvgXY] found px py
-    $pin_buffer setLocation [expr {$px - round(3.0 * $dbu)}] $py
+    $pin_buffer setLocation [expr {$px - round(3.0 * $dbu)}] [expr {min(max($py, $lowest_y), $highest_y)}]
     foreach cell [list $wire_buffer $pin_buffer] {
       $cell setPlacementStatus PLACED
     }

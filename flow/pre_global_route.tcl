@@ -13,3 +13,6 @@
 set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.50
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# Clock wires as the extraction sees them
+source [file join [file dirname [info script]] clock_wire_rc.tcl]

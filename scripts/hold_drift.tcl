@@ -51,6 +51,9 @@ switch -- [lindex $::env(DRIFT_PARASITICS) 0] {
     if {![grt::have_routes]} {
       cannot_run "$::env(DRIFT_ODB) holds no global route"
     }
+    # as the flow's global-route step estimates, clock wires scaled
+    set ::env(RESULTS_DIR) [file dirname $::env(DRIFT_OUT)]
+    source flow/clock_wire_rc.tcl
     estimate_parasitics -global_routing
   }
   default {
