@@ -24,20 +24,20 @@ foreach input [list $library [file rootname $library]_early.lib $spef $netlist $
 }
 
 # Port groups, each with its clock. Every input is timed to the registers
-# that capture it and every output from the registers that launch it.
-if {$mode eq "func"} {
-  set groups {
-    tx_in     input  core_clk {tx_in_*}
-    rx_in     input  core_clk {rx_in_*}
-    host_in   input  core_clk {host_in_*}
-    ready_in  input  core_clk {rx_out_tready rx_rebuild_tready tx_out_tready}
-    axil_in   input  cfg_clk  {axil_*}
-    west_out  output core_clk {tx_in_tready rx_out_* rx_rebuild_*}
-    east_out  output core_clk {rx_in_tready tx_out_*}
-    host_out  output core_clk {host_out_*}
-    axil_out  output cfg_clk  {axil_*}
-  }
-} else {
+# that capture it and every output from the registers that launch it. The
+# shift views carry the arcs of the data ports too, so both modes time them.
+set groups {
+  tx_in     input  core_clk {tx_in_*}
+  rx_in     input  core_clk {rx_in_*}
+  host_in   input  core_clk {host_in_*}
+  ready_in  input  core_clk {rx_out_tready rx_rebuild_tready tx_out_tready}
+  axil_in   input  cfg_clk  {axil_*}
+  west_out  output core_clk {tx_in_tready rx_out_* rx_rebuild_*}
+  east_out  output core_clk {rx_in_tready tx_out_*}
+  host_out  output core_clk {host_out_*}
+  axil_out  output cfg_clk  {axil_*}
+}
+if {$mode eq "shift"} {
   # Chains 0 and 1 hold the cfg_clk flops, as in the shift SDC.
   set core_scan_in  {}
   set core_scan_out {}
@@ -45,11 +45,11 @@ if {$mode eq "func"} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
   }
-  set groups [list \
+  lappend groups \
     cfg_scan_in   input  cfg_clk  {scan_in[0] scan_in[1]} \
     core_scan_in  input  core_clk $core_scan_in \
     cfg_scan_out  output cfg_clk  {scan_out[0] scan_out[1]} \
-    core_scan_out output core_clk $core_scan_out]
+    core_scan_out output core_clk $core_scan_out
 }
 
 # ============================================================================
@@ -110,7 +110,6 @@ if {$view eq "model"} {
   }
   read_liberty $libraries/fakeram7_64x256.lib
   read_db $::env(HANDOFF_ODB)
-  read_spef $spef
 }
 
 # ============================================================================
@@ -144,14 +143,37 @@ foreach {group direction clock patterns} $groups {
   }
 }
 
-# The SDC's derates, which the flat block is signed off with
-proc set_derates {} {
-  set_timing_derate -early 0.95 -cell_delay
-  set_timing_derate -late  1.05 -cell_delay
-  set_timing_derate -early 0.95 -net_delay
-  set_timing_derate -late  1.05 -net_delay
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
-  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+# OpenROAD times a port load set after the SPEF only once the SPEF is read
+# again, so the parasitics come after the loads.
+if {$view eq "flat"} {
+  read_spef $spef
+}
+
+# The derates that the flat block is signed off with, read from the mode's
+# SDC and the constraint files that it sources
+proc sdc_derates {path} {
+  set found ""
+  set command ""
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    append command $line \n
+    if {![info complete $command]} continue
+    if {[regexp {^\s*source\s+(flow/constraints/\S+)\s*$} $command -> sourced]} {
+      append found [sdc_derates $sourced]
+    } elseif {[regexp {^\s*set_timing_derate\M} $command]} {
+      append found $command
+    }
+    set command ""
+  }
+  close $handle
+  return $found
+}
+
+set mode_sdc $::env([expr {$mode eq "func" ? "HANDOFF_FUNC_SDC" : "HANDOFF_SHIFT_SDC"}])
+set derates [sdc_derates $mode_sdc]
+if {$derates eq ""} {
+  puts "ERROR: $mode_sdc sets no derate"
+  exit 1
 }
 
 # ============================================================================
@@ -246,7 +268,7 @@ proc insertion {handle label} {
 if {$view eq "model"} {
   measure $handle model
 } else {
-  set_derates
+  eval $derates
   measure $handle derated
   insertion $handle derated
   unset_timing_derate
