@@ -37,6 +37,8 @@ HANDOFF_GATED         = $(HANDOFF_DIR)/iseran_fec_gated.rpt
 HANDOFF_COMPARE       = $(HANDOFF_DIR)/iseran_fec_model_vs_flat.rpt
 HANDOFF_SHIFT_COMPARE = $(HANDOFF_DIR)/iseran_fec_shift_model_vs_flat.rpt
 HANDOFF_READBACK      = $(HANDOFF_DIR)/iseran_fec_readback.rpt
+HANDOFF_IR            = $(HANDOFF_DIR)/iseran_fec_ir.rpt
+HANDOFF_SPARES        = $(HANDOFF_DIR)/iseran_fec_spares.rpt
 HANDOFF_MANIFEST      = $(HANDOFF_DIR)/MANIFEST.txt
 
 HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -58,7 +60,8 @@ endef
 
 .PHONY: handoff handoff-views handoff-gds handoff-netlist handoff-sdc handoff-lef handoff-spef \
         handoff-lib handoff-seq handoff-check handoff-readback handoff-readback-sdc handoff-check-fails \
-        handoff-reports handoff-power handoff-gated handoff-compare handoff-manifest handoff-excerpts
+        handoff-reports handoff-power handoff-gated handoff-compare handoff-manifest handoff-excerpts \
+        handoff-ir handoff-notes handoff-notes-check handoff-notes-fails
 
 handoff: $(HANDOFF_FLOW)
 	$(MAKE) --no-print-directory handoff-views
@@ -70,6 +73,7 @@ handoff-views:
 	$(MAKE) --no-print-directory handoff-gds handoff-netlist handoff-sdc handoff-lef handoff-spef handoff-lib
 	$(MAKE) --no-print-directory handoff-readback handoff-reports
 	$(MAKE) --no-print-directory handoff-manifest
+	$(MAKE) --no-print-directory handoff-notes-check
 
 # ============================================================================
 # Layout and netlist
@@ -224,7 +228,7 @@ handoff-readback: handoff-seq
 # Reports
 # ============================================================================
 
-handoff-reports: handoff-power handoff-gated handoff-compare
+handoff-reports: handoff-power handoff-gated handoff-compare handoff-ir handoff-spares
 
 # Power at idle, quarter and full load from the bench's own activity on the
 # netlist and SS parasitics of the views, and the gated-flop share of the
@@ -250,6 +254,19 @@ $(HANDOFF_GATED): $(HANDOFF_NETLIST)
 	status=$$?; grep -E "^(gated_flops|PASS|FAIL)" $(HANDOFF_WORK)/gated.log; \
 	if [ $$status -eq 0 ]; then cp $(HANDOFF_WORK)/gated.log $@; fi; exit $$status
 
+# The spare cells by island, with places and kinds, for the metal-only fixes
+# after tape-out, written by the spare check from the final database
+.PHONY: handoff-spares
+handoff-spares: $(HANDOFF_SPARES)
+
+$(HANDOFF_SPARES): $(HANDOFF_ODB) scripts/check_spares.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@$(MAKE) --no-print-directory check-spares SPARES_ODB=$(HANDOFF_ODB) SPARES_LISTING=$(HANDOFF_SOURCE)/spare_cells.txt \
+	  SPARES_CHAINS=$(HANDOFF_SOURCE)/scan_chains_cts.txt SPARES_REPORT=$(HANDOFF_WORK)/spares.rpt \
+	  > $(HANDOFF_WORK)/spares.log 2>&1; \
+	status=$$?; grep -E "^(spares|PASS|FAIL)" $(HANDOFF_WORK)/spares.log; \
+	if [ $$status -eq 0 ]; then cp $(HANDOFF_WORK)/spares.rpt $@; fi; exit $$status
+
 # Port timing of each corner's Liberty model against the flat block with the
 # same corner's parasitics, one session for each, in each mode
 handoff-compare: $(HANDOFF_COMPARE) $(HANDOFF_SHIFT_COMPARE)
@@ -264,7 +281,7 @@ $(HANDOFF_COMPARE): $(HANDOFF_COMPARE_PARTS) flow/handoff_compare.py
 $(HANDOFF_WORK)/compare_%_model.txt: $(HANDOFF_DIR)/iseran_fec_%.lib $(HANDOFF_DIR)/iseran_fec_%_early.lib $(HANDOFF_LEF) $(HANDOFF_NETLIST) flow/handoff_compare.tcl
 	$(call handoff_session,flow/handoff_compare.tcl,$(HANDOFF_WORK)/compare_$*_model.log,HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_VIEW=model)
 
-$(HANDOFF_WORK)/compare_%_flat.txt: $(HANDOFF_DIR)/iseran_fec_%.spef $(HANDOFF_DIR)/iseran_fec_%.lib $(HANDOFF_NETLIST) flow/handoff_compare.tcl
+$(HANDOFF_WORK)/compare_%_flat.txt: $(HANDOFF_DIR)/iseran_fec_%.spef $(HANDOFF_DIR)/iseran_fec_%.lib $(HANDOFF_NETLIST) flow/handoff_compare.tcl $(HANDOFF_FUNC_SDC) $(HANDOFF_SDCS)
 	$(call handoff_session,flow/handoff_compare.tcl,$(HANDOFF_WORK)/compare_$*_flat.log,HANDOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_VIEW=flat)
 
 HANDOFF_SHIFT_COMPARE_PARTS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,model flat,$(HANDOFF_WORK)/compare_shift_$(corner)_$(view).txt))
@@ -277,8 +294,78 @@ $(HANDOFF_SHIFT_COMPARE): $(HANDOFF_SHIFT_COMPARE_PARTS) flow/handoff_compare.py
 $(HANDOFF_WORK)/compare_shift_%_model.txt: $(HANDOFF_DIR)/iseran_fec_shift_%.lib $(HANDOFF_DIR)/iseran_fec_shift_%_early.lib $(HANDOFF_LEF) $(HANDOFF_NETLIST) flow/handoff_compare.tcl
 	$(call handoff_session,flow/handoff_compare.tcl,$(HANDOFF_WORK)/compare_shift_$*_model.log,HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_VIEW=model)
 
-$(HANDOFF_WORK)/compare_shift_%_flat.txt: $(HANDOFF_DIR)/iseran_fec_%.spef $(HANDOFF_DIR)/iseran_fec_shift_%.lib $(HANDOFF_NETLIST) flow/handoff_compare.tcl $(HANDOFF_SEQ_LIBS)
+$(HANDOFF_WORK)/compare_shift_%_flat.txt: $(HANDOFF_DIR)/iseran_fec_%.spef $(HANDOFF_DIR)/iseran_fec_shift_%.lib $(HANDOFF_NETLIST) flow/handoff_compare.tcl $(HANDOFF_SEQ_LIBS) $(HANDOFF_SHIFT_SDC) $(HANDOFF_SDCS)
 	$(call handoff_session,flow/handoff_compare.tcl,$(HANDOFF_WORK)/compare_shift_$*_flat.log,HANDOFF_MODE=shift HANDOFF_CORNER=$* HANDOFF_VIEW=flat)
+
+# The comparison must fail on the views without the derates, as release
+# 1.1 wrote its functional views (HANDOFF_DERATES=none), in each mode at the
+# corners named below, and on each case of tests/cases that moves a good
+# view past one of its limits. Every bad view is timed in the wrapper against the flat
+# figures of the real views. The comparison must then exit with 1, and its
+# report must hold a line that matches each pattern that the case expects.
+HANDOFF_COMPARE_BAD       = $(HANDOFF_WORK)/compare_bad
+HANDOFF_COMPARE_BAD_CASES = $(wildcard tests/cases/handoff_compare_bad_*.py)
+HANDOFF_UNDERATED_CORNERS ?= ss
+
+.PHONY: handoff-compare-fails
+handoff-compare-fails: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_SEQ_LIBS) \
+                       $(HANDOFF_COMPARE_PARTS) $(HANDOFF_SHIFT_COMPARE_PARTS)
+	@status=0; \
+	compare_bad() { \
+	  name=$$1; mode=$$2; corners=$$3; expect=$$4; dir=$(HANDOFF_COMPARE_BAD)/$$name; \
+	  prefix=$$([ $$mode = func ] || echo shift_); \
+	  for corner in $$corners; do \
+	    ln -sf $(abspath $(HANDOFF_WORK))/compare_$${prefix}$${corner}_flat.txt $$dir/work/; \
+	    $(HANDOFF_ENV) HANDOFF_DIR=$$dir HANDOFF_WORK=$$dir/work HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      HANDOFF_VIEW=model $(OPENROAD) flow/handoff_compare.tcl > $$dir/work/model_$${prefix}$$corner.log 2>&1 \
+	      || { echo "$$name: the model of $$mode $$corner was not timed, log $$dir/work/model_$${prefix}$$corner.log"; return 1; }; \
+	  done; \
+	  python3 flow/handoff_compare.py --mode $$mode --work $$dir/work --dir $$dir --corners $$corners > $$dir/compare.rpt; \
+	  result=$$?; missing=0; \
+	  while read -r line; do \
+	    grep -qE "$$line" $$dir/compare.rpt || { echo "$$name: no line matches '$$line'"; missing=1; }; \
+	  done < <(echo "$$expect" | sed '/^$$/d'); \
+	  if [ $$result -eq 1 ] && [ $$missing -eq 0 ]; then \
+	    echo "$$name: comparison failed as expected, $$(grep -c '^FAIL compare: ' $$dir/compare.rpt) failures, the first:"; \
+	    grep '^FAIL compare: ' $$dir/compare.rpt | head -4; \
+	  else \
+	    echo "$$name: expected exit 1 with the lines above, got exit $$result, report $$dir/compare.rpt"; return 1; \
+	  fi; \
+	}; \
+	prepare() { \
+	  rm -rf $(HANDOFF_COMPARE_BAD)/$$1; mkdir -p $(HANDOFF_COMPARE_BAD)/$$1/work; \
+	  for view in $(notdir $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS)); do \
+	    ln -sf $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_COMPARE_BAD)/$$1/$$view; \
+	  done; \
+	}; \
+	for mode in func shift; do \
+	  name=underated_$$mode; prepare $$name; dir=$(HANDOFF_COMPARE_BAD)/$$name; \
+	  for corner in $(HANDOFF_UNDERATED_CORNERS); do \
+	    $(HANDOFF_ENV) HANDOFF_DIR=$$dir HANDOFF_WORK=$$dir/work HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      HANDOFF_SPEF=$(HANDOFF_DIR)/iseran_fec_$$corner.spef HANDOFF_DERATES=none \
+	      $(OPENROAD) flow/handoff_liberty.tcl > $$dir/work/liberty_$$corner.log 2>&1 \
+	      || { echo "$$name: views not written, log $$dir/work/liberty_$$corner.log"; status=1; continue 2; }; \
+	  done; \
+	  compare_bad $$name $$mode "$(HANDOFF_UNDERATED_CORNERS)" "^FAIL compare: .* ps optimistic at " || status=1; \
+	done; \
+	for case in $(HANDOFF_COMPARE_BAD_CASES); do \
+	  name=$$(basename $$case .py); prepare $$name; \
+	  mode=$$(sed -n 's/^# mode: //p' $$case); corner=$$(sed -n 's/^# corner: //p' $$case); \
+	  python3 $$case $(HANDOFF_DIR) $(HANDOFF_COMPARE_BAD)/$$name || { echo "$$name: edit failed"; status=1; continue; }; \
+	  compare_bad $$name $$mode $$corner "$$(sed -n 's/^# expect: //p' $$case)" || status=1; \
+	done; \
+	[ -n "$(HANDOFF_COMPARE_BAD_CASES)" ] || { echo "no comparison bad cases"; status=1; }; \
+	exit $$status
+
+# The static drop of each rail, from the report of the sign-off run on the
+# same database. The sign-off run must have read this very database.
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/full/report.json
+
+handoff-ir: $(HANDOFF_IR)
+
+$(HANDOFF_IR): $(HANDOFF_SIGNOFF_REPORT) $(HANDOFF_ODB) flow/handoff_ir.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 flow/handoff_ir.py $(HANDOFF_SIGNOFF_REPORT) --database $(HANDOFF_ODB) --output $@ || { rm -f $@; exit 1; }
 
 # ============================================================================
 # Manifest and excerpts
@@ -286,7 +373,7 @@ $(HANDOFF_WORK)/compare_shift_%_flat.txt: $(HANDOFF_DIR)/iseran_fec_%.spef $(HAN
 
 handoff-manifest:
 	python3 flow/handoff_manifest.py $(HANDOFF_VIEWS) $(HANDOFF_POWER) $(HANDOFF_GATED) $(HANDOFF_COMPARE) \
-	  $(HANDOFF_SHIFT_COMPARE) $(HANDOFF_READBACK) --database $(HANDOFF_ODB) --output $(HANDOFF_MANIFEST)
+	  $(HANDOFF_SHIFT_COMPARE) $(HANDOFF_IR) $(HANDOFF_SPARES) $(HANDOFF_READBACK) --database $(HANDOFF_ODB) --output $(HANDOFF_MANIFEST)
 
 # Short excerpts of the power and gated-flop reports for runs/, each headed
 # by the run that the manifest names. Run on the final build only.
@@ -295,6 +382,50 @@ HANDOFF_EXCERPTS ?= runs
 handoff-excerpts:
 	python3 flow/handoff_excerpt.py --manifest $(HANDOFF_MANIFEST) --power $(HANDOFF_POWER) \
 	  --gated $(HANDOFF_GATED) --output $(HANDOFF_EXCERPTS)
+
+# ============================================================================
+# Integration notes
+# ============================================================================
+
+# The tables of the integration notes that come from the hand-off reports
+# are written by handoff_notes.py. The check fails make handoff when the
+# committed notes differ from what the manifest's reports give.
+HANDOFF_NOTES ?= doc/integration.rst
+
+handoff-notes:
+	python3 flow/handoff_notes.py --manifest $(HANDOFF_MANIFEST) --notes $(HANDOFF_NOTES) --write
+
+handoff-notes-check:
+	python3 flow/handoff_notes.py --manifest $(HANDOFF_MANIFEST) --notes $(HANDOFF_NOTES) --check
+
+# Each case writes a broken copy of the notes, of a report with its
+# manifest or of a sign-off report, and the generator or the drop report
+# must then exit with 1 and print each text that the case expects.
+NOTES_BAD_CASES = $(wildcard tests/cases/notes_bad_*.py)
+
+handoff-notes-fails:
+	@mkdir -p $(HANDOFF_WORK)/notes_bad
+	@status=0; for case in $(NOTES_BAD_CASES); do \
+	  name=$$(basename $$case .py); bad=$(HANDOFF_WORK)/notes_bad/$$name; \
+	  rm -rf $$bad; mkdir -p $$bad; \
+	  python3 $$case $(HANDOFF_NOTES) $(HANDOFF_DIR) $$bad || { echo "$$name: edit failed"; status=1; continue; }; \
+	  if [ -f $$bad/report.json ]; then \
+	    python3 flow/handoff_ir.py $$bad/report.json --database $(HANDOFF_ODB) --output $$bad/iseran_fec_ir.rpt > $$bad/log 2>&1; \
+	  else \
+	    python3 flow/handoff_notes.py --manifest $$bad/MANIFEST.txt --notes $$bad/integration.rst --check > $$bad/log 2>&1; \
+	  fi; \
+	  result=$$?; missing=0; \
+	  while read -r expect; do \
+	    grep -qF "$$expect" $$bad/log || { echo "$$name: no line with '$$expect'"; missing=1; }; \
+	  done < <(sed -n 's/^# expect: //p' $$case | sed "s|BAD|$$bad|"); \
+	  if [ $$result -eq 1 ] && [ $$missing -eq 0 ]; then \
+	    echo "$$name: check failed as expected:"; grep -h "^FAIL" $$bad/log; \
+	  else \
+	    cat $$bad/log; echo "$$name: expected exit 1 with the lines above, got exit $$result"; status=1; \
+	  fi; \
+	done; \
+	[ -n "$(NOTES_BAD_CASES)" ] || { echo "no bad cases"; status=1; }; \
+	exit $$status
 
 # ============================================================================
 # Bad cases

@@ -37,6 +37,8 @@ KINDS = [
     ("*_gated.rpt",                "gated-flop share"),
     ("*_shift_model_vs_flat.rpt",  "shift-mode Liberty model against the flat block"),
     ("*_model_vs_flat.rpt",        "Liberty model against the flat block"),
+    ("*_ir.rpt",                   "static drop of each rail, from sign-off"),
+    ("*_spares.rpt",               "spare cells by island"),
     ("*_readback.rpt",             "read-back of every view"),
 ]
 

@@ -153,9 +153,19 @@ Liberty for the same corners (from the shift SDC, with the scan arcs), the
 netlist, SPEF for each corner, the func and shift SDCs, the three-load power and gated-flop
 reports, the Liberty model against the flat block (`make handoff-compare`)
 and a generated MANIFEST.txt with the checksums, the run and the commit.
+The static drop of each rail is taken from the sign-off run's report.json
+on the same database (`HANDOFF_SIGNOFF_REPORT`, default
+build/signoff/full/report.json). The last step fails when a table of
+doc/integration.rst that comes from these reports differs from what
+`make handoff-notes` writes from them; `make handoff-notes-fails` shows that
+check failing on its bad cases.
 It took about 40 minutes at two threads on run 20, beside the sign-off
 run. A top level reads
-`-max iseran_fec_<corner>.lib` and `-min iseran_fec_<corner>_early.lib`.
+`-max iseran_fec_<corner>.lib` and `-min iseran_fec_<corner>_early.lib`,
+which carry the block's 5% derates, so it adds no margin of its own for the
+block. `make handoff-compare` fails when any port of a view is more than
+2 ps optimistic or 10 ps pessimistic against the derated flat block, and
+`make handoff-compare-fails` shows it failing on views without the derates.
 `HANDOFF_SOURCE=... HANDOFF_FLOW=` builds the views of another database,
 and `make handoff-excerpts` writes the short report excerpts for runs/.
 
@@ -179,5 +189,19 @@ database, `ECO=swap` always swaps, and `ECO=1` repairs with buffers and a
 partial reroute (flow/eco.tcl), whose detailed route is not usable on this
 block yet (runs/11_closure.rst). `make
 picture-routed` draws the final database.
+
+`make eco-metal` is a metal-only ECO on the spare cells of release 1.2,
+in a variant of its own (`eco_metal`) that is not released. It copies in
+the final database of `FLOW_VARIANT`, takes a pair of free spare inverters
+into one data net with 100 ps of setup slack at SS (flow/eco_metal.tcl),
+routes the touched nets incrementally and writes the final report and
+GDS. `make signoff-eco` judges it with signoff/iseran_fec_eco.toml, whose
+`[frozen]` table keeps the base layers, pins, outline and logic of the
+base variant's final database. It does not work yet: on release 1.1's
+routed database the router's first iteration still checks every window of
+the block and would take over two hours at 4 threads, so no ECO database
+has been routed, and `ECO=1` stays unusable for the same reason. On the
+placed 1.2 development database the reconnection of two spares passed the
+frozen check with no change counted (runs/16_eco_metal.rst).
 
 `build/` holds every generated file and is never committed.
