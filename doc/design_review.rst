@@ -475,14 +475,67 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        60 to 240 um long, in run 20 too, so the chains' order was left.
      - run 21 (variant hold2): the flow SDC reads -24.1 ps on the routed
        path, which its repair would now see; not yet run through the flow
+   * - 44
+     - The base layers held no spare cell, so any fix after tape-out
+       needed new masks for every layer. The flow's buffer ECO re-ran
+       the detailed router over the whole block, whose first pass alone
+       was projected at over two hours for one changed net.
+     - medium
+     - 49 islands of 13 spare cells, with ties of their own, are placed
+       after global placement within 25 um of every cell
+       (flow/spare_cells.tcl, make check-spares). The metal-only ECO
+       routes only the changed nets, with every other net held as
+       special wiring (flow/eco_metal.tcl, make eco-metal).
+     - run 24, make check-spares; make eco-metal and its own sign-off
+   * - 45
+     - The Liberty views were written without the SDC's 5% derates,
+       which OpenSTA's model writer sets aside, and their compare timed
+       the flat block without them and before its load was set. The
+       views were up to 51 ps optimistic against the derated block, and
+       the NIC was asked to add margins by hand.
+     - medium
+     - Each arc is moved by what the derated flat block gives for its
+       port, and the compare times the flat block with the derates and
+       fails beyond 2 ps optimistic or 10 ps pessimistic
+       (flow/handoff_liberty.tcl, make handoff-compare).
+     - run 24, make handoff; make handoff-compare-fails on views
+       written without the derates
+   * - 46
+     - The integration notes carried figures typed in by hand from
+       release 1.0, which no check tied to the hand-off.
+     - low
+     - The tables from the hand-off reports are written by
+       flow/handoff_notes.py, and make handoff fails when the committed
+       notes differ.
+     - run 24, make handoff; make handoff-notes-fails
+   * - 47
+     - The SRAM pin clock buffers of release 1.1 (BUFx12) sat in the
+       core's edge row, in the columns between the SRAMs, where the outer
+       rail is the grid's weakest. The static drop rose from 2.45% to
+       2.92% with less power, peaking at sram_clock_buffer_4 (18.4 mV on
+       VSS, against 10 to 13.6 mV along the same rail elsewhere).
+     - medium
+     - The pin buffers keep six rows from the core's top and bottom
+       edges (flow/post_cts.tcl).
+     - run 24, sign-off ir
+   * - 48
+     - Global route's estimate gave the clock nets the RC of an ordinary
+       wire, while the tree is routed with double spacing. Clock pins were
+       15.2 ps late at FF on average against the extraction (7.0 to 25.7
+       ps), and the repair after global route added about 350 hold cells.
+     - low
+     - Global route's estimate is written out with every clock net's R
+       and C scaled by 0.88 and read back before each repair
+       (flow/clock_wire_rc.tcl).
+     - run 24, global route; make hold-cells; make hold-drift
 
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding
 24 from the first global route, findings 25 to 31 from the first
 sign-off run of the routed block (run 14), findings 32 to 34 from the
 routing and sign-off of run 18, finding 35 from the hand-off of run 20,
-and findings 36 to 43 from the hold-cell and hand-off work after release
-1.0.
+findings 36 to 43 from the hold-cell and hand-off work after release
+1.0, and findings 44 to 48 from the work on release 1.2.
 
 3. Budget recomputation
 =======================

@@ -18,37 +18,37 @@ the global placer's routing estimate, since no run has been routed yet.
 
 The runs are listed in the following table, oldest first.
 
-===  ==========================  ============  ========  ========  =======  ===============  ==========  ==========  ======
-Run  Record                      Stage         WNS ps    TNS ns    Hold ps  Overflow         DRC         Area um2    Cells
-===  ==========================  ============  ========  ========  =======  ===============  ==========  ==========  ======
-01   01_flow_bringup.rst         global place  n/a       n/a       n/a      n/a              n/a         n/a         n/a
-02   02_first_full_rtl.rst       global place  -59.5     -1.81     n/a      621 (5.25%)      n/a         21,450      67,116
-03   03_detailed_placement.rst   detail place  -102.4    -2.97     -0.3     634 (5.38%)      n/a         21,514      67,639
-04   04_routability.rst          detail place  +9.9      0         -0.2     651 (5.53%)      n/a         21,189      63,833
-05   04_routability.rst          detail place  +43.8     0         +2.4     not estimated    n/a         21,106      62,911
-06   04_routability.rst          detail place  +64.1     0         +2.5     not estimated    n/a         21,103      63,271
-07   05_global_route_probe.rst   global route  n/a       n/a       n/a      not converged    n/a         n/a         n/a
-08   06_channel_width.rst        global route  n/a       n/a       n/a      5,360            n/a         21,103      63,271
-09   06_channel_width.rst        global route  n/a       n/a       n/a      0                n/a         21,081      63,635
-10   07_clock_tree.rst           global route  +0.7      0         +9.6     0                n/a         22,272      76,214
-11   08_first_full_pass.rst      global route  +2.5      0         +9.8     2                n/a         22,129      74,334
-12   08_first_full_pass.rst      global route  n/a       n/a       n/a      0                n/a         22,129      74,334
-13   09_routed.rst               global route  -47.0     -0.62     -12.6    0                63 [a]      22,081      71,659
-14   09_routed.rst               global route  -42.2     -0.59     -13.4    0                n/a         22,083      71,673
-14   10_signoff.rst              routed, GDS   -32.6     -0.15     -9.0     0                0 [b]       22,083      71,673
-15   11_closure.rst              route probe   n/a       n/a       n/a      n/a              20,062 [c]  n/a         n/a
-16   11_closure.rst              global route  +10.4     0         +10.0    0                22,081 [c]  22,094      71,838
-17   11_closure.rst              global route  +10.4     0         +10.0    0                21,859 [c]  22,277      74,234
-18   12_routed.rst               global route  +9.9      0         +10.1    0                17,088 [c]  22,274      70,114
-18   12_routed.rst               routed, GDS   +7.7      0         +4.6     0                pass [d]    22,274      70,114
-19   12_routed.rst               route probe   +9.9      0         +10.1    0                15,401 [c]  22,297      70,536
-20   13_closing.rst              global route  +9.6      0         +10.0    0                16,785 [c]  22,224      69,626
-20   13_closing.rst              routed, GDS   +21.3     0         +1.1     0                pass [e]    22,224      69,626
-21   14_hold_cells.rst           global route  +11.7     0         +9.5     0                n/a         21,834      65,817
-21   14_hold_cells.rst           routed        +14.8     0         -4.1 [f] 0                0 [g]       21,854      66,039
-23   15_release_1_1.rst          global route  +12.4     0         +9.6     0                17,139 [c]  21,835      69,919
-23   15_release_1_1.rst          routed, GDS   +20.2     0         +1.4     0                pass [h]    21,835      69,919
-===  ==========================  ============  ========  ========  =======  ===============  ==========  ==========  ======
+===  ==========================  ============  ========  ========  ========  ===============  ==========  ==========  ======
+Run  Record                      Stage         WNS ps    TNS ns    Hold ps   Overflow         DRC         Area um2    Cells
+===  ==========================  ============  ========  ========  ========  ===============  ==========  ==========  ======
+01   01_flow_bringup.rst         global place  n/a       n/a       n/a       n/a              n/a         n/a         n/a
+02   02_first_full_rtl.rst       global place  -59.5     -1.81     n/a       621 (5.25%)      n/a         21,450      67,116
+03   03_detailed_placement.rst   detail place  -102.4    -2.97     -0.3      634 (5.38%)      n/a         21,514      67,639
+04   04_routability.rst          detail place  +9.9      0         -0.2      651 (5.53%)      n/a         21,189      63,833
+05   04_routability.rst          detail place  +43.8     0         +2.4      not estimated    n/a         21,106      62,911
+06   04_routability.rst          detail place  +64.1     0         +2.5      not estimated    n/a         21,103      63,271
+07   05_global_route_probe.rst   global route  n/a       n/a       n/a       not converged    n/a         n/a         n/a
+08   06_channel_width.rst        global route  n/a       n/a       n/a       5,360            n/a         21,103      63,271
+09   06_channel_width.rst        global route  n/a       n/a       n/a       0                n/a         21,081      63,635
+10   07_clock_tree.rst           global route  +0.7      0         +9.6      0                n/a         22,272      76,214
+11   08_first_full_pass.rst      global route  +2.5      0         +9.8      2                n/a         22,129      74,334
+12   08_first_full_pass.rst      global route  n/a       n/a       n/a       0                n/a         22,129      74,334
+13   09_routed.rst               global route  -47.0     -0.62     -12.6     0                63 [a]      22,081      71,659
+14   09_routed.rst               global route  -42.2     -0.59     -13.4     0                n/a         22,083      71,673
+14   10_signoff.rst              routed, GDS   -32.6     -0.15     -9.0      0                0 [b]       22,083      71,673
+15   11_closure.rst              route probe   n/a       n/a       n/a       n/a              20,062 [c]  n/a         n/a
+16   11_closure.rst              global route  +10.4     0         +10.0     0                22,081 [c]  22,094      71,838
+17   11_closure.rst              global route  +10.4     0         +10.0     0                21,859 [c]  22,277      74,234
+18   12_routed.rst               global route  +9.9      0         +10.1     0                17,088 [c]  22,274      70,114
+18   12_routed.rst               routed, GDS   +7.7      0         +4.6      0                pass [d]    22,274      70,114
+19   12_routed.rst               route probe   +9.9      0         +10.1     0                15,401 [c]  22,297      70,536
+20   13_closing.rst              global route  +9.6      0         +10.0     0                16,785 [c]  22,224      69,626
+20   13_closing.rst              routed, GDS   +21.3     0         +1.1      0                pass [e]    22,224      69,626
+21   14_hold_cells.rst           global route  +11.7     0         +9.5      0                n/a         21,834      65,817
+21   14_hold_cells.rst           routed        +14.8     0         -4.1 [f]  0                0 [g]       21,854      66,039
+23   15_release_1_1.rst          global route  +12.4     0         +9.6      0                17,139 [c]  21,835      69,919
+23   15_release_1_1.rst          routed, GDS   +20.2     0         +1.4      0                pass [h]    21,835      69,919
+===  ==========================  ============  ========  ========  ========  ===============  ==========  ==========  ======
 
 Runs 08 and 09 are probes of the global router on placed databases without
 a clock tree, and their overflow is the router's own figure. Run 10 gives

@@ -30,9 +30,9 @@ set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en test_mode}]
 # A scan input reaches the first flop of its chain over 60 to 240 um of
 # wire, which global route estimated 17 ps slower than the extraction in
 # run 21, so its repair left scan_in[2] 4.1 ps short of hold at FF in mode
-# shift. The flow gives these 32 paths 20 ps more hold to repair than the
-# shift SDC's minimum of 0.
-set_input_delay  {*}$core_outside -min -20 [get_ports scan_in[*]]
+# shift. With 20 ps more hold to repair than the shift SDC's minimum of 0,
+# run 24 still left scan_in[0] 0.41 ps short, so these 32 paths get 30 ps.
+set_input_delay  {*}$core_outside -min -30 [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out[*]]
 
