@@ -236,15 +236,68 @@ foreach entry $sram_clock_pins {
 set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 
-# The pin buffers keep six rows from the core's top and bottom edges. The
-# edge row's outer rail is the grid's weakest in the columns between SRAMs,
-# and with these buffers on it release 1.1's static drop peaked there, 18.4
-# mV on VSS at sram_clock_buffer_4 against 10 to 13.6 mV along the same
-# rail without them.
+# A pin buffer drives the macro's clock pin every cycle, and the rails of
+# the short rows between two SRAMs meet one M9 strap of each net, so a
+# buffer at a row's end draws its current over up to 10 um of rail. With
+# the buffers beside the pins, release 1.1's static drop peaked on them
+# (18.4 mV on VSS at sram_clock_buffer_4, against 9.9 mV on the rails
+# around it), and six rows further in gave the same (run 24). Each pin
+# buffer is placed midway between a VDD and a VSS strap instead, the one
+# nearest the pin, and keeps six rows from the core's edges.
 set core_box    [$block getCoreArea]
 set edge_margin [expr {6 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set lowest_y    [expr {[$core_box yMin] + $edge_margin}]
 set highest_y   [expr {[$core_box yMax] - $edge_margin - [$sram_master getHeight]}]
+
+set strap_layer [[ord::get_db_tech] findLayer M9]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $strap_layer} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] $net_name]
+      }
+    }
+  }
+}
+set straps [lsort -integer -index 0 -unique $straps]
+if {[llength $straps] < 2} {
+  utl::error FLW 942 "No M9 straps found for the SRAM pin buffers"
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Midpoints between neighbouring straps of the two nets, off the macros
+# and their halo, nearest to the pin
+proc strap_midpoint {straps macro_boxes halo x y} {
+  set best ""
+  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    lassign $left  left_x  left_net
+    lassign $right right_x right_net
+    if {$left_net eq $right_net} {
+      continue
+    }
+    set middle [expr {($left_x + $right_x) / 2}]
+    set covered 0
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$middle > $x0 - $halo && $middle < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
+        set covered 1
+      }
+    }
+    if {!$covered && ($best eq "" || abs($middle - $x) < abs($best - $x))} {
+      set best $middle
+    }
+  }
+  return $best
+}
+
 set ::sram_clock_drivers {}
 dict for {net_name pins} $sram_taps {
   set net    [$block findNet $net_name]
@@ -264,7 +317,12 @@ dict for {net_name pins} $sram_taps {
     $branch setSigType CLOCK
     $wire_buffer setLocation $dx $dy
     lassign [$pin getAvgXY] found px py
-    $pin_buffer setLocation [expr {$px - round(3.0 * $dbu)}] [expr {min(max($py, $lowest_y), $highest_y)}]
+    set buffer_y [expr {min(max($py, $lowest_y), $highest_y)}]
+    set buffer_x [strap_midpoint $straps $macro_boxes [expr {round(2.0 * $dbu)}] $px $buffer_y]
+    if {$buffer_x eq ""} {
+      utl::error FLW 943 "No pair of M9 straps over [$pin getInst] at its clock pin"
+    }
+    $pin_buffer setLocation [expr {$buffer_x - [$sram_master getWidth] / 2}] $buffer_y
     foreach cell [list $wire_buffer $pin_buffer] {
       $cell setPlacementStatus PLACED
     }
