@@ -82,7 +82,7 @@ SIGNOFF_JOBS   ?= 6
 SIGNOFF_ARGS   ?=
 SIGNOFF_CHECKS  = check-gated check-slvt check-xprop check-scan check-chains check-spares check-port-clock check-utilization check-power
 
-.PHONY: signoff picture picture-routed picture-units
+.PHONY: signoff picture picture-routed picture-units picture-spares
 signoff: gds
 	@status=0; \
 	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
@@ -109,6 +109,13 @@ picture-routed:
 	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=1 PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=build/picture/routed.png \
 	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
 	convert build/picture/routed.png -resize 600x -colors 64 runs/layout_routed.png
+
+# The final database with the spare-cell islands highlighted
+picture-spares:
+	mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_SPARES=1 PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=build/picture/spares.png \
+	  openroad -no_init -no_splash -exit flow/layout_picture.tcl
+	convert build/picture/spares.png -resize 600x -colors 64 runs/layout_spares.png
 
 # The final database with the cells of each unit in their own colour, small
 # enough to read at the README's width

@@ -422,7 +422,18 @@ foreach object $guarded {
 # Routing
 # ============================================================================
 
-set touched [concat [list $net $middle $output] $tie_nets]
+# ECO_METAL_EXTRA_NETS names held nets that the new wires came too close
+# to on an earlier try, to be rerouted with them. The scratch router keeps
+# spacing to special wires, but not every corner rule.
+set extra_nets {}
+foreach name [setting ECO_METAL_EXTRA_NETS ""] {
+  set extra [$block findNet $name]
+  if {$extra eq "NULL"} {
+    utl::error FLW 975 "eco_metal: ECO_METAL_EXTRA_NETS names $name, which is not in the database"
+  }
+  lappend extra_nets $extra
+}
+set touched [concat [list $net $middle $output] $tie_nets $extra_nets]
 foreach touched_net $touched {
   set wire [$touched_net getWire]
   if {$wire ne "NULL"} {

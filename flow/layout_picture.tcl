@@ -38,6 +38,14 @@ if {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS)} {
   select -type Inst -name "u_regs*" -highlight 5
   }
 }
+# Spare-cell islands alone, on the grey cells of the logic
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+  append picture_view {
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  select -type Inst -name "spare_*" -highlight 2
+  }
+}
 # Pin groups by edge: a ruler along each group's span and its name beside it
 if {[info exists ::env(PICTURE_PINS)] && $::env(PICTURE_PINS)} {
   set block [ord::get_db_block]

@@ -151,6 +151,8 @@ array set hops {}
 foreach kind {one two port} { set hops($kind) 0; set hops($kind,cells) 0 }
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  # spare flops stand outside the chains, their scan input tied
+  if {[string match spare_* [$inst getName]]} { continue }
   set net [[$inst findITerm SI] getNet]
   if {$net eq "NULL"} { error "hold_cells: [$inst getName] has no scan input" }
   set cells 0
