@@ -486,7 +486,8 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        (flow/spare_cells.tcl, make check-spares). The metal-only ECO
        routes only the changed nets, with every other net held as
        special wiring (flow/eco_metal.tcl, make eco-metal).
-     - run 24, make check-spares; make eco-metal and its own sign-off
+     - run 24, make check-spares; make eco-metal and make signoff-eco on
+       run 24's database
    * - 45
      - The Liberty views were written without the SDC's 5% derates,
        which OpenSTA's model writer sets aside, and their compare timed
@@ -498,8 +499,8 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        port, and the compare times the flat block with the derates and
        fails beyond 2 ps optimistic or 10 ps pessimistic
        (flow/handoff_liberty.tcl, make handoff-compare).
-     - run 24, make handoff; make handoff-compare-fails on views
-       written without the derates
+     - run 24's database, make handoff; make handoff-compare-fails on
+       views written without the derates
    * - 46
      - The integration notes carried figures typed in by hand from
        release 1.0, which no check tied to the hand-off.
@@ -507,17 +508,19 @@ run that covers each one. Runs of the testbench are written as test=NAME.
      - The tables from the hand-off reports are written by
        flow/handoff_notes.py, and make handoff fails when the committed
        notes differ.
-     - run 24, make handoff; make handoff-notes-fails
+     - run 24's database, make handoff; make handoff-notes-fails
    * - 47
-     - The SRAM pin clock buffers of release 1.1 (BUFx12) sat in the
-       core's edge row, in the columns between the SRAMs, where the outer
-       rail is the grid's weakest. The static drop rose from 2.45% to
+     - The SRAM pin clock buffers of release 1.1 (BUFx12) sat at the ends
+       of the short rows between two SRAMs, whose rails meet one M9 strap
+       of each net, about 10 um away. The static drop rose from 2.45% to
        2.92% with less power, peaking at sram_clock_buffer_4 (18.4 mV on
-       VSS, against 10 to 13.6 mV along the same rail elsewhere).
+       VSS, against 9.9 mV on the rails around it).
      - medium
-     - The pin buffers keep six rows from the core's top and bottom
-       edges (flow/post_cts.tcl).
-     - run 24, sign-off ir
+     - The pin buffers sit midway between a VDD and a VSS M9 strap, off
+       the macros, so that their current runs at most 2.7 um of rail
+       (flow/post_cts.tcl). Six rows in from the edge, the first fix,
+       left the peak on the same rail end (run 24, 2.89%).
+     - not yet routed; run 24 covers the first fix
    * - 48
      - Global route's estimate gave the clock nets the RC of an ordinary
        wire, while the tree is routed with double spacing. Clock pins were

@@ -245,3 +245,45 @@ notes (sections 3.2, 4.2 and 5.2), also from run 20.
   the transport, the 565-beat buffer in front of ``rx_in``, cfg_clk in phase
   with core_clk, and no host write during a core reset.
 - signoff/pending is empty at the release.
+
+3. After release 1.1
+====================
+
+3.1 State
+---------
+
+Release 1.2 has not been made. Its flow, checks and hand-off are in place
+on main, and run 24, the first clean ``make signoff`` with them, ended
+SIGNOFF FAIL on one hold path (runs/17_release_1_2.rst). Release 1.1
+(section 1) stays the release for the NIC. An integrator who takes views
+from main must take them from a build that passed sign-off.
+
+3.2 Changes on main
+-------------------
+
+- Islands of spare cells in the base layers: 49 islands of 13 cells each
+  (ties, two inverters, a buffer, NAND, NOR, AOI, OAI, two XOR, a scan
+  flop and a clock gate), 637 cells or 0.96% of the placed cells, every
+  cell within 20.7 um of an island (``make check-spares``). The hand-off
+  lists them by island in iseran_fec_spares.rpt.
+- A metal-only ECO on the spare cells (``make eco-metal``,
+  ``make signoff-eco``), which routes only the touched nets in a scratch
+  session where the other nets are held as special wiring.
+- The timing views carry the block's derates and are compared with the
+  derated flat block within 2 ps optimistic and 10 ps pessimistic
+  (``make handoff-compare``). The NIC adds no margin of its own for the
+  block, and the table of margins to add is gone from the integration
+  notes.
+- The tables of the integration notes that come from the hand-off reports
+  are written by flow/handoff_notes.py, and ``make handoff`` fails when the
+  committed notes differ.
+- Global route estimates the clock nets with the extraction's RC (every
+  clock net's R and C scaled by 0.88), which took the repair after global
+  route from 350 to 173 hold cells (run 24).
+- The SRAM pin clock buffers are placed midway between a VDD and a VSS M9
+  strap, away from the row ends where the static drop of release 1.1
+  peaked. This has not been through a routed run yet.
+- The scan inputs get a minimum delay of -30 ps in the flow SDC, against
+  -20 ps.
+- ``make clock-crossings`` times the core_clk and cfg_clk crossings apart,
+  in each direction and mode, at SS and FF.
