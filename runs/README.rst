@@ -48,6 +48,8 @@ Run  Record                      Stage         WNS ps    TNS ns    Hold ps   Ove
 21   14_hold_cells.rst           routed        +14.8     0         -4.1 [f]  0                0 [g]       21,854      66,039
 23   15_release_1_1.rst          global route  +12.4     0         +9.6      0                17,139 [c]  21,835      69,919
 23   15_release_1_1.rst          routed, GDS   +20.2     0         +1.4      0                pass [h]    21,835      69,919
+24   17_release_1_2.rst          global route  +15.0     0         n/a       0                17,136 [c]  21,900      n/a
+24   17_release_1_2.rst          routed, GDS   +2.8      0         -0.4 [i]  0                pass [h]    21,900      66,279
 ===  ==========================  ============  ========  ========  ========  ===============  ==========  ==========  ======
 
 Runs 08 and 09 are probes of the global router on placed databases without
@@ -97,7 +99,12 @@ record 15, the clean run of release 1.1: its first row is the flow's
 report after global route and its repair, with the first detailed-route
 iteration's count [c]; its second row is sign-off's (setup at SS, hold at
 FF in both modes), and [h] is sign-off's drc, routing and lvs groups, all
-passing; runs/signoff.csv now comes from its sign-off run. Runs
+passing; runs/signoff.csv now comes from its sign-off run. Run 24 is
+record 17, the first clean run with the spare cells: its rows are read as
+run 23's, its cell count is sign-off's placed cells, and [i] is hold at
+FF in mode shift, the one miss of its sign-off run (+2.7 ps in mode func).
+Its global-route row gives no hold figure, since the flow's report there
+gives setup only. Runs
 18 and 19 took run 17's netlist and floorplan. Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
 placed without the routability loop, which gives the only overflow
 estimate. Run 06 is the committed settings on the latest RTL, with no
