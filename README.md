@@ -103,14 +103,27 @@ Against release 1.0 (run 20, commit 9100ed0):
 - The shift SDC gives the scan ports input and output delays, and the
   hand-off adds shift-mode timing views (doc/integration.rst, 4.3).
 
-Open: host_in still takes 719 hold cells after three attempts to clock
-its stage-1 registers earlier (runs/14_hold_cells.rst); global route's
-clock estimate, 20 to 31 ps later than the extraction, adds 350 hold
-cells; static IR drop rose to 2.92% of the 3% limit (2.45% in 1.0); the
-cfg_clk to core_clk crossings were not timed apart, so their hold margin
-is not known beyond being met. The figures of doc/integration.rst
-(insertion delays, port windows, views against the flat block, power and
-IR) are still release 1.0's; run 23's hand-off reports hold 1.1's.
+Open in release 1.1: host_in takes 719 hold cells after three attempts to
+clock its stage-1 registers earlier (runs/14_hold_cells.rst); global
+route's clock estimate adds 350 hold cells; the static drop is 2.92% of
+the 3% limit; the timing views leave out the block's derates; the figures
+of its integration notes were release 1.0's.
+
+Release 1.2 is not made yet (runs/17_release_1_2.rst). Main holds its flow
+and hand-off: spare-cell islands and a metal-only ECO on them, timing
+views with the derates, integration notes written from the hand-off
+reports and checked by `make handoff`, global route's clock nets estimated
+with the extraction's RC, and `make clock-crossings`. Run 24, the first
+clean `make signoff` of that flow (bd3b2ea), ended SIGNOFF FAIL on one
+item, hold in mode shift at FF, -0.41 ps on `scan_in[0]`, which no cell
+swap could mend; every project check passed. `make eco-metal` then mended that path in metal on run 24's database, with a pair of spare inverters in the scan input's net, and `make signoff-eco` passed every group of its run but the record row, which the configuration did not have yet (runs/17_release_1_2.rst, section 3). Run again with `--record`, which added its rows to runs/signoff.csv, it ended SIGNOFF PASS. Run 24's other
+figures against release 1.1: hold cells 1,694 against 1,876, setup at SS
++2.8 ps after one swap against +20.2 ps (cause not yet found), full-load
+power 24.220 against 24.200 mW (the spares leak 0.009 mW), static drop
+2.89% against 2.92%. Run 25 gives the scan inputs a minimum delay of -30 ps, against -20 ps,
+in the flow SDC. It was in its second detailed-route iteration when this work stopped, so its result is not known. The SRAM pin buffers' placement between
+straps, which should bring the drop toward the 2.5% aim, was committed
+after run 25 started and has not been routed.
 
 ## Building and testing
 
@@ -190,18 +203,19 @@ partial reroute (flow/eco.tcl), whose detailed route is not usable on this
 block yet (runs/11_closure.rst). `make
 picture-routed` draws the final database.
 
-`make eco-metal` is a metal-only ECO on the spare cells of release 1.2,
-in a variant of its own (`eco_metal`) that is not released. It copies in
-the final database of `FLOW_VARIANT`, takes a pair of free spare inverters
-into one data net with 100 ps of setup slack at SS (flow/eco_metal.tcl),
-routes the touched nets incrementally and writes the final report and
-GDS. `make signoff-eco` judges it with signoff/iseran_fec_eco.toml, whose
-`[frozen]` table keeps the base layers, pins, outline and logic of the
-base variant's final database. It does not work yet: on release 1.1's
-routed database the router's first iteration still checks every window of
-the block and would take over two hours at 4 threads, so no ECO database
-has been routed, and `ECO=1` stays unusable for the same reason. On the
-placed 1.2 development database the reconnection of two spares passed the
-frozen check with no change counted (runs/16_eco_metal.rst).
+`make eco-metal` is a metal-only ECO on the spare cells, in a variant of
+its own (`eco_metal`) that is not released. It copies in the final
+database of `FLOW_VARIANT`, takes a pair of free spare inverters into one
+net (flow/eco_metal.tcl: the first data net with 100 ps of setup slack at
+SS near an island, or the net that `ECO_METAL_NET` names), and routes only
+the touched nets in a scratch session where every other net is held as
+special wiring. Their wires are spliced into the DEF, a comparison fails
+the ECO if any other net's wiring changed, and the flow's final report and
+GDS follow. `make signoff-eco` judges the variant with
+signoff/iseran_fec_eco.toml, whose `[frozen]` table keeps the base layers,
+pins, outline and logic of the base variant's final database. The buffer
+ECO of `ECO=1` (flow/eco.tcl) still re-routes the whole block and is not
+usable; the held-net route of flow/eco_metal.tcl has not been tried with
+it. runs/17_release_1_2.rst, section 3, gives the run on run 24's database.
 
 `build/` holds every generated file and is never committed.
