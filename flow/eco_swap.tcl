@@ -20,10 +20,23 @@ set block [ord::get_db_block]
 # 5_route.sdc already counts the port delays from the built tree.
 set_propagated_clock [all_clocks]
 
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # Margins in ps. The swap does not move a wire, so the extracted
 # parasitics stay valid and no margin covers rerouting, and the misses are
-# judged as sign-off judges them.
+# judged as sign-off judges them. setup_margin is the floor that a hold
+# swap must leave; setup_target is the slack at SS that the setup swaps
+# work towards, so that the block keeps the margin of release 1.1 (+20.2
+# ps) where a detailed route took a long net to a slower layer (run 24:
+# net8818 of u_tx_even_q's address went on M5 for 94 um, where release
+# 1.1 had it on M7, and lost 18 ps).
 set setup_margin 2.0
+set setup_target [setting ECO_SETUP_TARGET 22.0]
 set hold_margin  1.0
 
 # ============================================================================
@@ -176,8 +189,8 @@ puts "eco: $balance_swaps cfg_clk balance buffers to SLVT, cfg_clk $balance ps f
 
 # The resizer's swap move alone: no buffer, no sizing, no pin swap. It
 # works on the flow SDC, and the sign-off sessions judge what it leaves.
-if {[eco_worst $before setup] < $setup_margin} {
-  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp \
+if {[eco_worst $before setup] < $setup_target} {
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_target -skip_last_gasp \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
 }
 
@@ -254,8 +267,153 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set stale 1
 }
-file delete -force $trial_odb
 puts "eco: $swapped_hold cells to the slower flavour for hold, $refused refused for setup"
+
+# ============================================================================
+# Leakage: slower flavour where setup has room
+# ============================================================================
+
+# An SLVT cell leaks several times what its LVT twin does (run 24: 2,850
+# SLVT cells, 4.3% of the cells, gave 0.18 of the 1.04 mW of standard-cell
+# leakage at SS). The repairs before routing chose the faster flavour from
+# estimated wires; each data cell whose paths at SS still keep
+# recover_floor ps with the slower flavour takes it. Clock-network cells
+# (which move arrivals), flops, spares and the cfg_clk balance row are left
+# alone. A slower data cell only adds delay, so hold can only gain; the
+# sign-off sessions after the swaps judge them (recovery_cost), and every
+# swap of this section is undone if they cost a figure.
+
+# The figures before this section, against which it is judged.
+if {$stale} {
+  write_routed_with_swaps [swapped_cells] $trial_odb
+  set figures [eco_signoff_figures hold $trial_odb $spef]
+  set stale 0
+}
+set pre_recovery $figures
+
+# The leakage swaps are kept only if no figure gets a miss that it did not
+# have, no limit count rises, and setup at each corner stays at or above
+# the lower of its value before them and setup_target.
+proc recovery_cost {pre post target} {
+  set costs {}
+  dict for {key value} $post {
+    set old [dict get $pre $key]
+    switch -glob -- $key {
+      balance {
+        if {$value != $old} { lappend costs "$key $old to $value" }
+      }
+      setup_* {
+        if {$value < min($old, $target)} { lappend costs "$key $old to $value" }
+      }
+      hold_* {
+        if {$value < min($old, 0.0)} { lappend costs "$key $old to $value" }
+      }
+      default {
+        if {$value > $old} { lappend costs "$key $old to $value" }
+      }
+    }
+  }
+  return $costs
+}
+
+set recover_floor [setting ECO_RECOVER_FLOOR 40.0]
+set recover_room  [setting ECO_RECOVER_ROOM 20.0]
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+# Worst setup slack in ps of the paths through a cell's output pins, under
+# the flow SDC (get_property gives it in the SDC's unit).
+proc pin_setup_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property [get_pins $pin] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+# Candidates: combinational core cells in SLVT with a connected output.
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[flavour [$master getName]] ne "SL" || [$master getType] ne "CORE" || [$master isSequential]
+      || [string match spare_* $name] || [string match cfg_balance_* $name] || [clock_cell $inst]} {
+    continue
+  }
+  set slower [twin [$master getName] L]
+  if {$slower eq ""} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins "$name/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $pins]} {
+    lappend candidates $inst $pins $master $slower
+  }
+}
+# A swap one at a time took about a second of retiming (2,525 candidates
+# on run 24's database), so the swaps go in one batch: every candidate whose
+# paths have recover_floor + recover_room ps takes the slower flavour, and
+# each round then gives the faster flavour back to every swapped cell on a
+# path left under recover_floor. A path under the floor has each of its
+# cells under the floor, so a round puts the whole path back as it was.
+set recovered [dict create]
+foreach {inst pins master slower} $candidates {
+  if {[pin_setup_slack $pins] >= $recover_floor + $recover_room} {
+    $inst swapMaster $slower
+    dict set recovered [$inst getName] [list $inst $pins $master]
+  }
+}
+set undone 0
+for {set round 1} {$round <= 5} {incr round} {
+  set back {}
+  dict for {name entry} $recovered {
+    lassign $entry inst pins master
+    if {[pin_setup_slack $pins] < $recover_floor} {
+      lappend back $name
+    }
+  }
+  puts "eco: leakage round $round, [dict size $recovered] cells in LVT, [llength $back] back to SLVT"
+  if {[llength $back] == 0} {
+    break
+  }
+  foreach name $back {
+    lassign [dict get $recovered $name] inst pins master
+    $inst swapMaster $master
+    dict unset recovered $name
+    incr undone
+  }
+}
+if {[llength $back]} {
+  utl::error FLW 965 "eco: the leakage swaps still leave paths under $recover_floor ps after five rounds"
+}
+puts "eco: [dict size $recovered] of [expr {[llength $candidates] / 4}] SLVT cells to LVT for leakage, $undone given back for setup under $recover_floor ps"
+set recovered [concat {*}[dict values [dict map {name entry} $recovered {list $name [[lindex $entry 2] getName]}]]]
+
+if {[llength $recovered]} {
+  write_routed_with_swaps [swapped_cells] $trial_odb
+  set figures [eco_signoff_figures recovery $trial_odb $spef]
+  set costs [recovery_cost $pre_recovery $figures $setup_target]
+  if {[llength $costs]} {
+    puts "eco: the leakage swaps cost [join $costs {, }]; all [expr {[llength $recovered] / 2}] are undone"
+    foreach {name master} $recovered {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+    set figures $pre_recovery
+  }
+}
+file delete -force $trial_odb
 
 # ============================================================================
 # The layout must be unchanged
