@@ -531,6 +531,36 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        and C scaled by 0.88 and read back before each repair
        (flow/clock_wire_rc.tcl).
      - run 24, global route; make hold-cells; make hold-drift
+   * - 49
+     - Setup at SS fell from +20.2 ps in release 1.1 to +1.3 ps in run 24
+       on the address of u_tx_even_q and u_tx_even_p. The logic is the
+       same; the detailed route took the 94 um net between the two
+       address buffers (place8819 to place8818) on M5, where release 1.1
+       had it on M7, and the second buffer's delay rose from 86.4 to
+       104.4 ps. The flow repairs to 10 ps, so any path that the
+       router's layer choice moves by 10 to 20 ps ends near zero.
+     - low
+     - The ECO stage takes every path under 22 ps of setup at SS to the
+       faster flavour (flow/eco_swap.tcl, ECO_SETUP_TARGET), judged by
+       the sign-off sessions. On run 24's routed database, 26 swaps took
+       setup from +1.3 to +25.9 ps.
+     - run 24's routed database (a trial of the ECO stage); the release
+       run
+   * - 50
+     - The repairs before routing choose the SLVT flavour from estimated
+       wires, and every SLVT cell stayed so after routing. Run 24's 2,850
+       SLVT cells (4.3%) gave 0.18 of the 1.04 mW of standard-cell
+       leakage at SS, and full-load power ended 0.011 mW above release
+       1.1's with the spares' leakage allowed.
+     - low
+     - The ECO stage takes each SLVT data cell whose paths at SS keep
+       40 ps to LVT (flow/eco_swap.tcl, ECO_RECOVER_FLOOR), outside the
+       clock network, and undoes them all if the sign-off sessions show
+       a figure lost. On run 24's routed database, 1,863 of 2,546 such
+       cells took LVT, and no sign-off figure moved but setup at SS, by
+       +0.6 ps.
+     - run 24's routed database (a trial of the ECO stage); the release
+       run
 
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding
@@ -538,7 +568,7 @@ come from a second review of the plan, after the first synthesis, finding
 sign-off run of the routed block (run 14), findings 32 to 34 from the
 routing and sign-off of run 18, finding 35 from the hand-off of run 20,
 findings 36 to 43 from the hold-cell and hand-off work after release
-1.0, and findings 44 to 48 from the work on release 1.2.
+1.0, and findings 44 to 50 from the work on release 1.2.
 
 3. Budget recomputation
 =======================

@@ -194,13 +194,17 @@ Each flow stage runs again only when the content of its inputs changes.
 `make floorplan-gds` streams the floorplan database to GDS, so that
 `signoff run signoff/iseran_fec.toml --only drc -D stream=2_floorplan -D final=2_floorplan --out build/signoff/drc_floorplan`
 judges the grid's vias before any routing (its `gds/cells` item fails on
-a floorplan, whose cells are not placed). `make eco` times the extracted routed
-database first as sign-off does, each mode SDC at each corner in a session
-of its own (`ECO=auto`, the default) and, on a miss, swaps cells between the LVT and SLVT flavours, which share one layout,
-so that no wire changes (flow/eco_swap.tcl). `ECO=0` copies the routed
-database, `ECO=swap` always swaps, and `ECO=1` repairs with buffers and a
-partial reroute (flow/eco.tcl), whose detailed route is not usable on this
-block yet (runs/11_closure.rst). `make
+a floorplan, whose cells are not placed). `make eco` swaps cells of the extracted routed database between the LVT
+and SLVT flavours, which share one layout, so that no wire changes
+(flow/eco_swap.tcl, `ECO=swap`, the default): paths under 22 ps of setup
+at SS take the faster flavour, hold misses the slower one, and data cells
+whose paths keep 40 ps at SS the slower one for leakage. Each mode SDC at
+each corner is timed as sign-off times it, in a session of its own, before
+the swaps and after each kind, and the leakage swaps are undone if they
+cost a figure. `ECO=auto` (the default up to run 25) swaps only when the
+routed database misses, `ECO=0` copies it, and `ECO=1` repairs with
+buffers and a partial reroute (flow/eco.tcl), whose detailed route is not
+usable on this block yet (runs/11_closure.rst). `make
 picture-routed` draws the final database.
 
 `make eco-metal` is a metal-only ECO on the spare cells, in a variant of
