@@ -377,9 +377,13 @@ Run 25 started at 22:19 on a clean checkout of 65961ae with an empty
 build folder. Its tree stage gave 1,527 hold cells and its repair after
 global route 207 (1,734 in all, against run 24's 1,694), and its first
 detailed-route iteration left 17,390 violations. It shared the machine
-with the ECO, the hand-off of run 24 and CI, and was in its second
-detailed-route iteration when this work stopped, so it has no sign-off
+with the ECO, the hand-off of run 24 and CI. At 23:41, in its second
+detailed-route iteration, the kernel killed its router for want of
+memory (the machine's log: openroad.bin, 30.1 GB resident, out of
+memory), with the hand-off and CI beside it, so it has no sign-off
 result. Whether -30 ps mends the scan input's hold at FF is not known.
+(This paragraph first said that the run was still routing when the work
+stopped; the machine's log, read in the next session, shows the kill.)
 
 
 10. Next
