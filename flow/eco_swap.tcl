@@ -68,12 +68,10 @@ proc write_routed_with_swaps {swaps odb} {
   puts "eco: [expr {[llength $swaps] / 2}] swaps applied to the routed database, written as [file tail $odb]"
 }
 
-if {![eco_signoff_miss $before]} {
-  puts "eco: nothing to repair, the routed database is kept"
-  write_routed_with_swaps {} $::env(RESULTS_DIR)/6_1_fill.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
-}
+# A database that meets every corner still goes through the setup target
+# and the leakage swaps below; each section does nothing where it has
+# nothing to do. (Up to run 27 such a database was copied here, so run 27
+# kept +11.9 ps of setup at SS and all its SLVT cells.)
 
 # ============================================================================
 # Snapshot
