@@ -520,7 +520,9 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        the macros, so that their current runs at most 2.7 um of rail
        (flow/post_cts.tcl). Six rows in from the edge, the first fix,
        left the peak on the same rail end (run 24, 2.89%).
-     - not yet routed; run 24 covers the first fix
+     - run 28, sign-off ir: 2.59% on VSS against 2.89% (first fix, run
+       24). The rest lies in the grid: the M9 straps over the rows have no
+       pin (runs/18_release_1_2.rst, section 5), which is open
    * - 48
      - Global route's estimate gave the clock nets the RC of an ordinary
        wire, while the tree is routed with double spacing. Clock pins were
@@ -544,8 +546,8 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        faster flavour (flow/eco_swap.tcl, ECO_SETUP_TARGET), judged by
        the sign-off sessions. On run 24's routed database, 26 swaps took
        setup from +1.3 to +25.9 ps.
-     - run 24's routed database (a trial of the ECO stage); the release
-       run
+     - run 24's and run 27's routed databases (trials of the ECO stage);
+       run 28: +26.4 ps at SS after 5 swaps
    * - 50
      - The repairs before routing choose the SLVT flavour from estimated
        wires, and every SLVT cell stayed so after routing. Run 24's 2,850
@@ -559,8 +561,9 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        a figure lost. On run 24's routed database, 1,863 of 2,546 such
        cells took LVT, and no sign-off figure moved but setup at SS, by
        +0.6 ps.
-     - run 24's routed database (a trial of the ECO stage); the release
-       run
+     - run 24's and run 27's routed databases (trials of the ECO stage);
+       run 28: 1,816 cells to LVT, SLVT share 1.5%, full-load power
+       24.120 mW
 
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding
@@ -700,3 +703,29 @@ Finding  Run and check                                                Result
 The table groups the findings by the run and check that covers them
 rather than one row each; which of findings 36 to 43 each row covers is
 in runs/15_release_1_1.rst, sections 2 to 7.
+
+7. Coverage in release 1.2
+==========================
+
+Findings 44 to 50 changed the flow, the views or the notes after release
+1.1. The following table gives the run of release 1.2 that covers each
+one and its result. "Run 28" is the clean ``make signoff`` of ee2aa11
+with ``make handoff``, ``make eco-metal``, ``make signoff-eco`` and the
+release run on the same build (runs/18_release_1_2.rst). Findings 1 to
+43 are covered by the same groups and checks of run 28 as of run 23, and
+each passed.
+
+=======  ===========================================================  ===============================
+Finding  Run and check                                                Result
+=======  ===========================================================  ===============================
+44       run 28, make check-spares; make eco-metal, make signoff-eco  49 islands, reach 20.5 um;
+                                                                      SIGNOFF PASS, frozen 4 of 4
+45       run 28, make handoff (make handoff-compare)                  see record 18, section 10
+46       run 28, make handoff (notes check)                           see record 18, section 10
+47       run 28, sign-off ir                                          2.59% VSS, 2.07% VDD; 2.5%
+                                                                      aim open
+48       run 28, global route; make hold-cells; make hold-drift       170 hold cells at global
+                                                                      route, median drift -0.3 ps
+49       run 28, ECO stage; sign-off slack                            +26.4 ps at SS
+50       run 28, ECO stage; make check-slvt; make check-power         1.5% SLVT, 24.120 mW
+=======  ===========================================================  ===============================

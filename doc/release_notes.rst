@@ -6,10 +6,138 @@
 Iseran-FEC release notes
 ==========================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
+-----------
+
+Release 1.2 hands the same block to the NIC top level with spare cells in
+its base layers, timing views that carry its derates, and integration
+notes written from its own hand-off. It comes from run 28
+(runs/18_release_1_2.rst): ``make signoff SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record`` on a clean checkout of ee2aa11 with an empty build
+folder, which built the block to GDS in 1 h 47 min and ended SIGNOFF PASS
+with every project check passing (2 h 13 min in all), then ``make
+handoff``, ``make eco-metal`` with ``make signoff-eco`` and ``signoff run
+signoff/iseran_fec.toml --release`` on the same build (record 18, section
+10). The commits after ee2aa11 change no input of the flow: they add
+runs/signoff.csv from run 28, the integration notes written from its
+hand-off, the hold-drift report's input file, the records and the
+documents. The function, the ports, the registers and the testbench are
+those of release 1.1. Release 1.1 stays buildable from 98f3270 (section
+2.1).
+
+1.2 Changes
+-----------
+
+- Islands of spare cells in the base layers: 49 islands of 13 cells each
+  (ties, two inverters, a buffer, NAND, NOR, AOI, OAI, two XOR, a scan
+  flop and a clock gate), 637 cells or 0.96% of the placed cells, every
+  cell within 20.5 um of an island (``make check-spares``). The hand-off
+  lists them by island in iseran_fec_spares.rpt, and the integration
+  notes (section 13.2) say how a fix uses them.
+- A metal-only ECO on the spare cells (``make eco-metal``, ``make
+  signoff-eco``), which routes only the touched nets in a scratch session
+  where the other nets are held as special wiring. On run 28's final
+  database it took a spare inverter pair into one net and ended SIGNOFF
+  PASS with the base layers, pins, outline and logic frozen.
+- The timing views carry the block's derates and are compared with the
+  derated flat block within 2 ps optimistic and 10 ps pessimistic (``make
+  handoff-compare``). The NIC adds no margin of its own for the block, and
+  the table of margins to add is gone from the integration notes.
+- The tables of the integration notes that come from the hand-off reports
+  are written by flow/handoff_notes.py, and ``make handoff`` fails when the
+  committed notes differ.
+- Global route estimates the clock nets with the extraction's RC (every
+  clock net's R and C scaled by 0.88), which took the repair after global
+  route from 350 to 170 hold cells.
+- The SRAM pin clock buffers sit midway between a VDD and a VSS M9 strap,
+  away from the row ends where release 1.1's drop peaked.
+- The scan inputs get a minimum delay of -30 ps in the flow SDC, against
+  -20 ps.
+- The ECO stage runs on every routed database (``ECO=swap``): paths under
+  22 ps of setup at SS take the SLVT flavour, and SLVT data cells whose
+  paths keep 40 ps take LVT for leakage, judged by sign-off's sessions.
+- ``make clock-crossings`` times the core_clk and cfg_clk crossings apart,
+  in each direction and mode, at SS and FF.
+
+1.3 Contents
+------------
+
+The views of release 1.1 (section 2.3), written from run 28, with the
+derates in every Liberty view, and in addition ``iseran_fec_spares.rpt``
+(the spare cells by island, with places and kinds) and
+``iseran_fec_ir.rpt`` (the static drop of each rail from the sign-off
+run), both listed in MANIFEST.txt.
+
+1.4 Figures
+-----------
+
+Run 28 against run 23 (release 1.1):
+
+===============================  ==============================  ====================  ====================
+Figure                           Target                          Release 1.2 (run 28)  Release 1.1 (run 23)
+===============================  ==============================  ====================  ====================
+spare cells                      about 1%, within 25 um          637, 0.96%, 20.5 um   none
+hold cells, scan hops            fewer than 500                  417                   427
+hold cells, host_in                                              644                   719
+hold cells, internal                                             552                   642
+hold cells, total                at most 1,876                   1,697                 1,876
+placed cells                                                     66,284                65,836
+standard-cell area                                               9,333.5 um2           9,267.7 um2
+full-load power, SS              at most 24.209 mW               24.120 mW             24.200 mW
+quarter-load power               at most 40% of full load        7.390 mW, 30.6%       7.480 mW, 30.9%
+idle power                       at most 15% of full load        3.112 mW, 12.9%       3.189 mW, 13.2%
+setup slack at SS                not negative, not below 1.1     +26.4 ps              +20.2 ps
+hold slack at FF, func           not negative, no swap           +2.1 ps               +1.4 ps
+hold slack at FF, shift          not negative, no swap           +2.1 ps               +1.4 ps
+static drop, VSS                 3%; 2.5% aimed at               2.59%                 2.92%
+static drop, VDD                 3%; 2.5% aimed at               2.07%                 2.35%
+SLVT share                       at most 32%                     1.5%                  4.3%
+gated flops                      at least 90%                    97.9%                 98.4%
+clock slew                       at most 60 ps                   26.6 ps               25.7 ps
+cfg_clk against core_clk         within 15 ps                    -8.7 ps at SS         -7.7 ps at SS
+crossings, hold at FF            not negative                    +12.3 ps              not timed apart
+die                              unchanged                       39,960 um2            39,960 um2
+sign-off                         SIGNOFF PASS                    SIGNOFF PASS          SIGNOFF PASS
+===============================  ==============================  ====================  ====================
+
+The full-load limit is release 1.1's 24.200 mW plus the spare cells' own
+leakage, 0.009 mW. The placed cells and the area include the 637 spare
+cells (80.7 um2). The hold cells are ``make hold-cells`` on the
+global-routed database.
+
+1.5 Known limitations
+---------------------
+
+- The limitations of release 1.1 (section 2.5) stand, except the
+  underated views, the figures of the integration notes and the
+  crossings, which are now timed apart (record 18, section 7).
+- The static drop is 2.59% on VSS, under the 3% limit but over the 2.5%
+  aimed at. The M9 straps over the standard-cell rows have no pin, so the
+  columns between the SRAM pairs are fed only through the M8 mesh (record
+  18, section 5).
+- The spare flops are ungated and outside the scan chains, and the
+  metal-only ECO's scratch router keeps the LEF's spacing, not the clock
+  rule's, to held clock nets; sign-off's routing check has the same limit.
+- The buffer ECO (``ECO=1``) still reroutes the whole block and is not
+  usable.
+
+1.6 Open items
+--------------
+
+- The static drop against 2.5%: a third attempt, a pin on every M9
+  strap, changes the block's pins.
+- host_in keeps 644 hold cells; the fourth attempt (an early tap for its
+  stage-1 gates) was not made.
+- The NIC's points of section 3.5 are still open.
+- signoff/pending is empty at the release.
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 hands the same block to the NIC top level with the hold cells
@@ -22,9 +150,14 @@ project check passing, then ``make handoff`` on the same build, then
 23 figures with runs/signoff.csv). 36f1f5c adds only runs/signoff.csv
 from run 23. The function, the ports, the registers and the testbench are
 those of release 1.0. Release 1.0 stays buildable from commit 9100ed0
-(section 2.1).
+(section 3.1).
 
-1.2 Changes
+Release 1.1 is rebuilt from 98f3270 with an empty build folder by ``git
+checkout 98f3270``, ``make signoff SIGNOFF_JOBS=12`` (about 1 h 40 min at
+12 threads on this machine) and ``make handoff``; a rebuild made so in
+the work on release 1.2 gave run 23's figures (record 17).
+
+2.2 Changes
 -----------
 
 - The scan chains are restitched after the clock tree and before its hold
@@ -46,10 +179,10 @@ those of release 1.0. Release 1.0 stays buildable from commit 9100ed0
   early, read back and compared with the flat block.
 - The README picture's pin labels no longer overlap on the west edge.
 
-1.3 Contents
+2.3 Contents
 ------------
 
-The views of release 1.0 (section 2.2), written from run 23, and in
+The views of release 1.0 (section 3.2), written from run 23, and in
 addition:
 
 =========================================  ============================================
@@ -60,7 +193,7 @@ File                                       Contents
 ``iseran_fec_shift_model_vs_flat.rpt``     shift-mode views against the flat block
 =========================================  ============================================
 
-1.4 Figures
+2.4 Figures
 -----------
 
 Run 23 against run 20 (release 1.0):
@@ -94,10 +227,10 @@ The hold cells are ``make hold-cells`` on the global-routed database; the
 power figures are the project's power check on the final netlist and
 SPEF at SS (standard cells only).
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
-- The limitations of release 1.0 (section 2.4) stand, except the hold
+- The limitations of release 1.0 (section 3.4) stand, except the hold
   cells and the binding crossing: hold at FF is now +1.4 ps on a scan hop
   between two leaf groups (func) and on the scan_in[0] port path (shift).
 - The static IR drop is 2.92%, closer to the 3% limit than 1.0's 2.45%.
@@ -107,20 +240,20 @@ SPEF at SS (standard cells only).
   views against the flat block, power and IR drop) are release 1.0's;
   run 23's hand-off reports hold 1.1's.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 - host_in takes 719 hold cells; three attempts to clock its stage-1
   registers earlier were not kept (runs/14_hold_cells.rst).
 - Global route's clock estimate is 20 to 31 ps later than the
   extraction and adds 350 hold cells.
-- The NIC's points of section 2.5 are still open.
+- The NIC's points of section 3.5 are still open.
 - signoff/pending is empty at the release.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands ``iseran_fec``, the erasure-coding engine of one 200G
@@ -146,7 +279,7 @@ checkout 9100ed0``, ``make signoff SIGNOFF_JOBS=12`` (about 5 hours at 12
 threads) and ``make handoff``. Later commits change the flow, so the same
 commands on them give another layout.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The release contains the views given in the following table.
@@ -175,7 +308,7 @@ insertion delays, the reset behavior, the IR-drop share and the open
 questions for the NIC. The interface datasheet specifies the ports and
 registers.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The figures of the release are given in the following table, all from run
@@ -205,7 +338,7 @@ The clock insertion delays, the port windows at each corner and the
 comparison of the timing views with the flat block are in the integration
 notes (sections 3.2, 4.2 and 5.2), also from run 20.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 - Hold inside the block is +1.1 ps at FF, on a crossing from a core_clk
@@ -236,7 +369,7 @@ notes (sections 3.2, 4.2 and 5.2), also from run 20.
   the four hours that the closure aimed at; detailed route is 2 h 57 min
   of it.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 - The NIC has still to confirm the points of section 14 of the integration
@@ -245,45 +378,3 @@ notes (sections 3.2, 4.2 and 5.2), also from run 20.
   the transport, the 565-beat buffer in front of ``rx_in``, cfg_clk in phase
   with core_clk, and no host write during a core reset.
 - signoff/pending is empty at the release.
-
-3. After release 1.1
-====================
-
-3.1 State
----------
-
-Release 1.2 has not been made. Its flow, checks and hand-off are in place
-on main, and run 24, the first clean ``make signoff`` with them, ended
-SIGNOFF FAIL on one hold path (runs/17_release_1_2.rst). Release 1.1
-(section 1) stays the release for the NIC. An integrator who takes views
-from main must take them from a build that passed sign-off.
-
-3.2 Changes on main
--------------------
-
-- Islands of spare cells in the base layers: 49 islands of 13 cells each
-  (ties, two inverters, a buffer, NAND, NOR, AOI, OAI, two XOR, a scan
-  flop and a clock gate), 637 cells or 0.96% of the placed cells, every
-  cell within 20.7 um of an island (``make check-spares``). The hand-off
-  lists them by island in iseran_fec_spares.rpt.
-- A metal-only ECO on the spare cells (``make eco-metal``,
-  ``make signoff-eco``), which routes only the touched nets in a scratch
-  session where the other nets are held as special wiring.
-- The timing views carry the block's derates and are compared with the
-  derated flat block within 2 ps optimistic and 10 ps pessimistic
-  (``make handoff-compare``). The NIC adds no margin of its own for the
-  block, and the table of margins to add is gone from the integration
-  notes.
-- The tables of the integration notes that come from the hand-off reports
-  are written by flow/handoff_notes.py, and ``make handoff`` fails when the
-  committed notes differ.
-- Global route estimates the clock nets with the extraction's RC (every
-  clock net's R and C scaled by 0.88), which took the repair after global
-  route from 350 to 173 hold cells (run 24).
-- The SRAM pin clock buffers are placed midway between a VDD and a VSS M9
-  strap, away from the row ends where the static drop of release 1.1
-  peaked. This has not been through a routed run yet.
-- The scan inputs get a minimum delay of -30 ps in the flow SDC, against
-  -20 ps.
-- ``make clock-crossings`` times the core_clk and cfg_clk crossings apart,
-  in each direction and mode, at SS and FF.

@@ -50,6 +50,9 @@ Run  Record                      Stage         WNS ps    TNS ns    Hold ps   Ove
 23   15_release_1_1.rst          routed, GDS   +20.2     0         +1.4      0                pass [h]    21,835      69,919
 24   17_release_1_2.rst          global route  +15.0     0         n/a       0                17,136 [c]  21,900      n/a
 24   17_release_1_2.rst          routed, GDS   +2.8      0         -0.4 [i]  0                pass [h]    21,900      66,279
+27   18_release_1_2.rst          routed, GDS   +11.9     0         +2.1      0                pass [h]    21,901      66,284
+28   18_release_1_2.rst          global route  +17.5     0         n/a       0                11,019 [c]  21,901      n/a
+28   18_release_1_2.rst          routed, GDS   +26.4     0         +2.1      0                pass [h]    21,901      66,284
 ===  ==========================  ============  ========  ========  ========  ===============  ==========  ==========  ======
 
 Runs 08 and 09 are probes of the global router on placed databases without
@@ -104,7 +107,12 @@ record 17, the first clean run with the spare cells: its rows are read as
 run 23's, its cell count is sign-off's placed cells, and [i] is hold at
 FF in mode shift, the one miss of its sign-off run (+2.7 ps in mode func).
 Its global-route row gives no hold figure, since the flow's report there
-gives setup only. Runs
+gives setup only. Runs 26 to 28 are record 18. Run 26 was stopped by the
+kernel in its detailed route for want of memory and has no row. Run 27
+ended SIGNOFF PASS with the ECO stage of a3cdd41, which copied its routed
+database unchanged. Run 28 is the clean run of release 1.2, whose rows
+are read as run 24's; its routed database is run 27's, and runs/signoff.csv
+now comes from its sign-off run. Runs
 18 and 19 took run 17's netlist and floorplan. Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
 placed without the routability loop, which gives the only overflow
 estimate. Run 06 is the committed settings on the latest RTL, with no

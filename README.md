@@ -11,7 +11,7 @@ ASAP7 block at 1.0 GHz with about 56,000 standard cells and eight
 
 ![Placed layout by unit](runs/layout_units.png)
 
-The final block of run 23, the clean run of release 1.1 (runs/15_release_1_1.rst), from
+The final block of run 28, the clean run of release 1.2 (runs/18_release_1_2.rst), from
 `make picture-units`: the eight SRAMs in pairs at the corners (outlined),
 the registers of each unit in a colour of its own, and the pin groups by
 edge, each with a ruler along its span. The TX path (green) lies to the
@@ -37,93 +37,82 @@ records.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| TX throughput, workload | at least 1.0 beat/cycle | 1.000 | run 23 release run (bench, 36f1f5c) | met |
-| RX throughput, workload | at least 1.0 beat/cycle | 1.000 | run 23 release run (bench, 36f1f5c) | met |
-| TX throughput, four interleaved blocks | 1.0 beat/cycle | 768 beats in 768 cycles | run 23 release run (bench, 36f1f5c), test=ordering | met |
-| TX data latency | at most 4 cycles | 4 (3 in the workload run) | run 23 release run (bench, 36f1f5c) | met |
-| RX data latency | at most 4 cycles | 3 (2 in the workload run) | run 23 release run (bench, 36f1f5c) | met |
-| Host-write bus latency | exactly 2 cycles | 2 | run 23 release run (bench, 36f1f5c) | met |
-| Rebuild lanes | 16 to 32 | 16 | run 23 release run (bench, 36f1f5c) | met |
-| Rebuild lane-cycles per fragment | at most 1024 | 1016 (63.5 x 16) | run 23 release run (bench, 36f1f5c) | met |
-| RX backlog behind a link that cannot pause | the 565 beats that the datasheet asks of the MAC | 550 (four evictions) | run 23 release run (bench, 36f1f5c), test=link | met |
-| Coverage, all runs | 90% of lines and branches | 99.6% lines, 98.7% branches | run 23 release run (coverage) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | default draw 30 of 30, 19 of 20 (run 23 release run); seed 2 29 of 30, 20 of 20; seed 3 29 of 30, 19 of 20 (function, bench of a553a89); survivors in doc/design_review.rst | run 23 release run (mutants); function | met |
-| Cells, synthesized | 57,000 planned (first estimate 50,000); locked ceiling 114,000 | 57,213 by sign-off's count, 1.004 of the planned size, 0.50 of the ceiling | run 23 sign-off, size | met |
-| Die area | at most 40,000 um2 (locked goal) | 39,960 um2 by sign-off's count (222.995 x 179.196 um die, core 218.92 x 174.96 um) | run 23 sign-off, goals | met |
-| Standard-cell area | (not a limit) | 9,267.7 um2 by sign-off's count; release 1.0 9,656.1 um2 | run 23 sign-off, runs/signoff.csv | recorded |
-| Placed cells | (not a limit) | 65,836 (final netlist); release 1.0 69,626 | run 23, make check-slvt | recorded |
-| Hold cells | fewer than 2,000, fewer than 500 on scan hops (release 1.1) | 1,876 (1,526 tree stage, 350 global route), 427 on scan hops; release 1.0 5,706 and 3,371 | run 23, make hold-cells | met |
-| Full-load standard-cell power | lower than release 1.0's 24.46 mW | 24.200 mW at SS, final netlist and SPEF | run 23, make signoff (check-power) | met |
-| Setup slack at SS, 1.0 GHz | not negative | +20.2 ps routed and extracted, mode func (tx_in_tuser[29] to an operand clock-gate enable of the encoder); release 1.0 +21.3 ps | run 23 (runs/15_release_1_1.rst) | met |
-| Hold slack at FF | not negative | +1.4 ps routed and extracted in both modes, before any ECO swap: func on a scan hop between two leaf groups (u_host_pipe.g_group[0].first_data[8] to u_host_pipe.g_group[6].second_data[39] SI), shift on scan_in[0]; release 1.0 +1.1 ps after one swap | run 23 (runs/15_release_1_1.rst) | met |
-| Setup and hold, routed, every mode and corner | no violation | 42 of 42 slack items pass, modes func and shift at SS, TT and FF | run 23 sign-off | met |
-| Global route overflow | none | 0 tiles, without -allow_congestion, after the repair, with M2 and M3 kept for pin access (usage 33.60%) | run 23 | met |
-| Detailed route violations | none | 0 after the 7th iteration (17,139 after the first), 48 min 36 s of routing at 12 threads | run 23 | met |
-| Port budgets (400/450/550 ps, 1.0 ns) | as locked | sign-off sdc check, 21 of 21 items; constrained 19 of 19 | run 23 sign-off | met |
-| Port registers near the mean clock arrival | sign-off's window | sign-off clocks check passes it (port skew 47.0 ps; release 1.0 30.7 ps) | run 23 sign-off | met |
-| cfg_clk tree balanced to core_clk | within 15 ps (scripts/check_port_clock.tcl) | -7.7 ps routed and extracted at SS (347.3 against 355.0 ps), no ECO swap; release 1.0 +6.9 ps after one swap | run 23, make check-port-clock | met |
-| Gated flops | at least 90% | 98.4% (9,458 of 9,613) | run 23 final netlist, make check-gated | met |
-| SLVT share | at most 32% of cells | 4.3% (2,838 of 65,836) | run 23 final netlist, make check-slvt | met |
+| TX throughput, workload | at least 1.0 beat/cycle | 1.000 | run 28 sign-off (bench) | met |
+| RX throughput, workload | at least 1.0 beat/cycle | 1.000 | run 28 sign-off (bench) | met |
+| TX throughput, four interleaved blocks | 1.0 beat/cycle | 768 beats in 768 cycles | run 28 sign-off (bench), test=ordering | met |
+| TX data latency | at most 4 cycles | 4 (3 in the workload run) | run 28 sign-off (bench) | met |
+| RX data latency | at most 4 cycles | 3 (2 in the workload run) | run 28 sign-off (bench) | met |
+| Host-write bus latency | exactly 2 cycles | 2 | run 28 sign-off (bench) | met |
+| Rebuild lanes | 16 to 32 | 16 | run 28 sign-off (bench) | met |
+| Rebuild lane-cycles per fragment | at most 1024 | 1016 (63.5 x 16) | run 28 sign-off (bench) | met |
+| RX backlog behind a link that cannot pause | the 565 beats that the datasheet asks of the MAC | 550 (four evictions) | run 28 sign-off (bench), test=link | met |
+| Coverage, all runs | 90% of lines and branches | 99.6% lines (1,032 of 1,036), 98.7% branches (452 of 458) | run 28 sign-off (coverage) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | default draw 30 of 30, 19 of 20 (run 28 sign-off); seed 2 29 of 30, 20 of 20; seed 3 29 of 30, 19 of 20 (function, bench of a553a89); survivors in doc/design_review.rst | run 28 sign-off (mutants); function | met |
+| Cells, synthesized | 57,000 planned (first estimate 50,000); locked ceiling 114,000 | 57,213 by sign-off's count, 1.004 of the planned size, 0.50 of the ceiling | run 28 sign-off, size | met |
+| Die area | at most 40,000 um2 (locked goal) | 39,960 um2 by sign-off's count (222.995 x 179.196 um die, core 218.92 x 174.96 um) | run 28 sign-off, goals | met |
+| Standard-cell area | (not a limit) | 9,333.5 um2 by sign-off's count, the 80.7 um2 of spare cells included; release 1.1 9,267.7 um2 | run 28 sign-off, runs/signoff.csv | recorded |
+| Placed cells | (not a limit) | 66,284 (final netlist), 637 spare cells included; release 1.1 65,836 | run 28, make check-slvt | recorded |
+| Spare cells | about 1% of placed cells, every cell within 25 um of an island | 49 islands of 13 cells, 637 cells (0.96%), 80.7 um2, reach 20.5 um | run 28, make check-spares | met |
+| Metal-only ECO on the spares | SIGNOFF PASS with base layers, pins, outline and logic frozen | SIGNOFF PASS, frozen 4 of 4 (0 cells changed, 4 nets rerouted), a spare inverter pair in net _46739_, 67 s of routing | run 28's final database: make eco-metal, make signoff-eco | met |
+| Hold cells | at most release 1.1's 1,876, fewer than 500 on scan hops | 1,697 (1,527 tree stage, 170 global route), 417 on scan hops; release 1.1 1,876 and 427 | run 28's global-routed database (make hold-cells on run 27's, which is the same file) | met |
+| Full-load standard-cell power | at most release 1.1's 24.200 mW plus the spares' leakage (0.009 mW) | 24.120 mW at SS, final netlist and SPEF; release 1.1 24.200 mW | run 28, make signoff (check-power) | met |
+| Setup slack at SS, 1.0 GHz | not negative, and not below release 1.1's +20.2 ps | +26.4 ps routed and extracted, mode func (tx_in_tuser[18] to an encoder coefficient register), after the ECO stage's 5 setup swaps (+11.9 ps before them); release 1.1 +20.2 ps | run 28 (runs/18_release_1_2.rst) | met |
+| Hold slack at FF | not negative, with no swap | +2.1 ps routed and extracted in both modes, no hold swap (a host-pipe scan hop); scan_in[0] +5.8 ps in shift; release 1.1 +1.4 ps | run 28 (runs/18_release_1_2.rst) | met |
+| Setup and hold, routed, every mode and corner | no violation | 42 of 42 slack items pass, modes func and shift at SS, TT and FF | run 28 sign-off | met |
+| Global route overflow | none | 0 tiles, without -allow_congestion, after the repair, with M2 and M3 kept for pin access (usage 33.62%) | run 28 | met |
+| Detailed route violations | none | 0 after the 7th iteration (11,019 after the first), 70 min of routing at 12 threads | run 28 | met |
+| Port budgets (400/450/550 ps, 1.0 ns) | as locked | sign-off sdc check, 21 of 21 items; constrained 19 of 19 | run 28 sign-off | met |
+| Port registers near the mean clock arrival | sign-off's window | sign-off clocks check passes it (port skew 45.0 ps; release 1.1 47.0 ps) | run 28 sign-off | met |
+| cfg_clk tree balanced to core_clk | within 15 ps (scripts/check_port_clock.tcl) | -8.7 ps routed and extracted at SS (343.9 against 352.6 ps), no balance swap; release 1.1 -7.7 ps | run 28, make check-port-clock | met |
+| Gated flops | at least 90% | 97.9% (9,458 of 9,662, the 49 ungated spare flops counted); release 1.1 98.4% | run 28 final netlist, make check-gated | met |
+| SLVT share | at most 32% of cells | 1.5% (1,024 of 66,284), after the ECO stage's leakage swaps; release 1.1 4.3% | run 28 final netlist, make check-slvt | met |
 | Starting utilization, aspect | 52%, 1.25:1 | 52.1%, core 218.92 x 174.96 um (1.251:1) | run 11, scripts/check_floorplan.tcl | met |
-| Static IR drop | 3% per rail | 2.92% (18.4 mV) at 71.0 mW; release 1.0 2.45% | run 23 sign-off ir | met |
-| Idle power | at most 15% of full load | 13.2% (3.189 of 24.200 mW standard cells), final netlist and SPEF; release 1.0 12.7% (3.11 of 24.46 mW) | run 23, make signoff (check-power) | met |
-| Quarter-load power, row one only | at most 40% of full load | 30.9% (7.480 mW), as above; release 1.0 30.4% (7.43 mW) | run 23, make signoff (check-power) | met |
-| Scan chains | at most 500 flops, one domain each | 32 chains of 290 to 306 flops, 9,609 flops, restitched by clock leaf | run 23, make check-chains | met |
-| Scan shift through every chain | every chain returns its pattern | 32 chains pass, up to 306 flops, final netlist | run 23, make check-scan | met |
-| Slew at every pin | Liberty and SDC limits | no violation in any mode or corner, routed and extracted | run 23 sign-off electrical | met |
-| Clock slew | at most 60 ps | 25.7 ps at most; release 1.0 30.7 ps | run 23 sign-off clocks | met |
-| Control outputs known after reset | none unknown | none unknown; scan_out held low while test_mode is 0 | run 23 final netlist, make check-xprop | met |
-| DRC, LVS, routing | clean | DRC 3 of 3 items (38,452 markers in rules that stock blocks break too are not judged); LVS 7 of 7 (pins traced, no device deck); routing 5 of 5 | run 23 sign-off | met |
-| Sign-off | SIGNOFF PASS from one clean `make signoff` | SIGNOFF PASS, 28 groups passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every project check passes | run 23: `make signoff` of 98f3270 from an empty build folder | met |
+| Static IR drop | 3% per rail (locked); at most 2.5% on each rail (release 1.2 aim) | VSS 2.59% (16.3 mV), VDD 2.07% (13.0 mV) at 70.9 mW; release 1.1 2.92% and 2.35%; drop map runs/drop_map_run28.png | run 28 sign-off ir | 3% met; 2.5% aim open (runs/18_release_1_2.rst, section 5) |
+| Idle power | at most 15% of full load | 12.9% (3.112 of 24.120 mW standard cells), final netlist and SPEF; release 1.1 13.2% | run 28, make signoff (check-power) | met |
+| Quarter-load power, row one only | at most 40% of full load | 30.6% (7.390 mW), as above; release 1.1 30.9% | run 28, make signoff (check-power) | met |
+| Scan chains | at most 500 flops, one domain each | 32 chains of 292 to 309 flops, 9,609 flops, restitched by clock leaf | run 28, make check-chains | met |
+| Scan shift through every chain | every chain returns its pattern | 32 chains pass, up to 309 flops, final netlist | run 28, make check-scan | met |
+| Slew at every pin | Liberty and SDC limits | no violation in any mode or corner, routed and extracted | run 28 sign-off electrical | met |
+| Clock slew | at most 60 ps | 26.6 ps at most; release 1.1 25.7 ps | run 28 sign-off clocks | met |
+| Control outputs known after reset | none unknown | none unknown; scan_out held low while test_mode is 0 | run 28 final netlist, make check-xprop | met |
+| DRC, LVS, routing | clean | DRC 3 of 3 items (38,838 markers in rules that stock blocks break too are not judged); LVS 7 of 7 (pins traced, no device deck); routing 5 of 5 | run 28 sign-off | met |
+| Sign-off | SIGNOFF PASS from one clean `make signoff` | SIGNOFF PASS, 28 groups passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every project check passes | run 28: `make signoff` of ee2aa11 from an empty build folder | met |
 | Release run | nothing open | SIGNOFF PASS, 29 groups passed, record 23 of 23 against runs/signoff.csv, 13 min 19 s at 12 jobs | run 23: `signoff run --release` on the same build, at 36f1f5c | met |
-| Clean `make signoff`, run time | about 4 hours (closure) | 1 h 37 min at 12 threads: 1 h 14 min to GDS (detailed route 51 min), sign-off run 14 min, own checks 8 min, on a machine about three times as fast per core as run 20's (4 h 56 min there) | run 23 | met on this machine |
+| Clean `make signoff`, run time | about 4 hours (closure) | 2 h 13 min at 12 threads: 1 h 47 min to GDS (detailed route 70 min), sign-off run 16 min, own checks 9 min; release 1.1 1 h 37 min | run 28 | met on this machine |
 
 ## Status
 
-Release 1.1 is run 23 (runs/15_release_1_1.rst, doc/release_notes.rst):
-one `make signoff` on a clean checkout of 98f3270 from an empty build
-folder built the block to GDS in 1 h 14 min at 12 threads and ended
+Release 1.2 is run 28 (runs/18_release_1_2.rst, doc/release_notes.rst):
+one `make signoff` on a clean checkout of ee2aa11 from an empty build
+folder built the block to GDS in 1 h 47 min at 12 threads and ended
 SIGNOFF PASS in both modes at every corner, with every project check
-passing. `make handoff` then wrote and read back the views, the shift-mode
-timing models among them, and `signoff run --release` at 36f1f5c ended
-SIGNOFF PASS (29 groups, record 23 of 23). signoff/pending is empty.
+passing. `make handoff`, `make eco-metal` with `make signoff-eco`, and
+`signoff run signoff/iseran_fec.toml --release` then ran on the same
+build (record 18, section 10). signoff/pending is empty.
 
-Against release 1.0 (run 20, commit 9100ed0):
+Against release 1.1 (run 23, commit 98f3270):
 
-- Hold cells 1,876 against 5,706, 427 of them on scan hops against 3,371:
-  the scan chains are restitched by clock leaf after the tree, each SRAM
-  clock leads the core_clk mean at FF (SRAM class 966 to 0), and gates
-  that copy another gate's registers share its clock net.
-- Placed cells 65,836 against 69,626, standard-cell area 9,267.7 against
-  9,656.1 um2, full-load standard-cell power 24.200 against 24.46 mW
-  (idle 13.2%, quarter load 30.9% of it).
-- Setup +20.2 ps at SS (+21.3), hold +1.4 ps at FF in both modes (+1.1),
-  met before any ECO swap; the ECO check and swaps judge each mode SDC at
-  each corner as sign-off does.
-- The shift SDC gives the scan ports input and output delays, and the
-  hand-off adds shift-mode timing views (doc/integration.rst, 4.3).
+- 49 islands of spare cells (637 cells, 0.96%) in the base layers, and a
+  metal-only ECO on them, shown on run 28's final database with its own
+  sign-off configuration (SIGNOFF PASS, base layers, pins, outline and
+  logic frozen, 4 nets rerouted).
+- Timing views with the block's 5% derates, within 2 ps optimistic and
+  10 ps pessimistic of the derated flat block (`make handoff-compare`),
+  and integration notes whose tables `make handoff-notes` writes from the
+  hand-off reports.
+- Setup +26.4 ps at SS (+20.2), hold +2.1 ps at FF in both modes with no
+  swap (+1.4), hold cells 1,697 (1,876), full-load power 24.120 mW
+  (24.200), SLVT share 1.5% (4.3%); the ECO stage now works every routed
+  database towards 22 ps of setup and takes SLVT cells with room to LVT.
+- Static drop 2.59% on VSS and 2.07% on VDD (2.92% and 2.35%), under the
+  3% limit but over the 2.5% that release 1.2 aimed at.
 
-Open in release 1.1: host_in takes 719 hold cells after three attempts to
-clock its stage-1 registers earlier (runs/14_hold_cells.rst); global
-route's clock estimate adds 350 hold cells; the static drop is 2.92% of
-the 3% limit; the timing views leave out the block's derates; the figures
-of its integration notes were release 1.0's.
-
-Release 1.2 is not made yet (runs/17_release_1_2.rst). Main holds its flow
-and hand-off: spare-cell islands and a metal-only ECO on them, timing
-views with the derates, integration notes written from the hand-off
-reports and checked by `make handoff`, global route's clock nets estimated
-with the extraction's RC, and `make clock-crossings`. Run 24, the first
-clean `make signoff` of that flow (bd3b2ea), ended SIGNOFF FAIL on one
-item, hold in mode shift at FF, -0.41 ps on `scan_in[0]`, which no cell
-swap could mend; every project check passed. `make eco-metal` then mended that path in metal on run 24's database, with a pair of spare inverters in the scan input's net, and `make signoff-eco` passed every group of its run but the record row, which the configuration did not have yet (runs/17_release_1_2.rst, section 3). Run again with `--record`, which added its rows to runs/signoff.csv, it ended SIGNOFF PASS. Run 24's other
-figures against release 1.1: hold cells 1,694 against 1,876, setup at SS
-+2.8 ps after one swap against +20.2 ps (cause not yet found), full-load
-power 24.220 against 24.200 mW (the spares leak 0.009 mW), static drop
-2.89% against 2.92%. Run 25 gives the scan inputs a minimum delay of -30 ps, against -20 ps,
-in the flow SDC. It was in its second detailed-route iteration when this work stopped, so its result is not known. The SRAM pin buffers' placement between
-straps, which should bring the drop toward the 2.5% aim, was committed
-after run 25 started and has not been routed.
+Open in release 1.2: the static drop misses the 2.5% aim after two
+attempts that moved the SRAM pin clock buffers; its cause is now known
+(the M9 straps over the rows have no pin, record 18, section 5), and the
+third attempt, a pin on every strap, changes the block's pins. host_in
+keeps 644 hold cells with no fourth attempt. The buffer ECO (`ECO=1`) is
+not usable.
 
 ## Building and testing
 
@@ -147,12 +136,14 @@ and supply checks, `signoff run --early` on the placed database and the
 floorplan check.
 
 `make signoff` takes a clean checkout through the whole flow to GDS at the
-default 12 threads (run 20: 36 minutes through the clock tree, 15 of
-global route with its repair, 2 h 57 min of detailed route, 7 of ECO
-check and ECO, 9 of final report and GDS), runs `signoff run
+default 12 threads (run 28, release 1.2: 17 minutes through the clock
+tree, 7 of global route with its repair, 70 of detailed route, 8 of the
+ECO stage, 5 of final report and GDS), runs `signoff run
 signoff/iseran_fec.toml` in both modes at every corner (at
-`SIGNOFF_JOBS=6`; 34 minutes at 12 for run 20; `SIGNOFF_ARGS=--record`
-rewrites runs/signoff.csv),
+`SIGNOFF_JOBS=6`; 16 minutes at 12 for run 28; `SIGNOFF_ARGS=--record`
+rewrites runs/signoff.csv), and takes 2 h 13 min in all. Detailed route
+peaks at about 31 GB: two at once do not fit in 48 GB (runs 25 and 26
+were stopped by the kernel),
 and then the project's own checks on the final netlist and database: gated
 flops, SLVT share, the four-state check, the scan shift simulation, the
 chain rules on the restitched chains (`make check-chains`), the clock
