@@ -162,7 +162,7 @@ placed cells                                                     66,284         
 standard-cell area                                               9,333.5 um2           9,267.7 um2
 SLVT share                       at most 32%                     1.5% (1,024)          4.3% (2,838)
 gated flops                      at least 90%                    97.9%                 98.4%
-clock slew                       at most 60 ps                   26.6 ps              25.7 ps
+clock slew                       at most 60 ps                   26.6 ps               25.7 ps
 port skew                                                        45.0 ps               47.0 ps
 cfg_clk against core_clk         within 15 ps                    -8.7 ps at SS         -7.7 ps at SS
 die                              unchanged                       39,960 um2            39,960 um2
