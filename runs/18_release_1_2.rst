@@ -464,3 +464,68 @@ The buffer ECO (``ECO=1``, flow/eco.tcl) is still not usable: it
 reroutes the whole block, and its first detailed-route iteration did not
 finish (runs/11_closure.rst). The held-net route of flow/eco_metal.tcl
 has not been tried with it.
+
+10. Hand-off and release run
+============================
+
+``make handoff NUM_CORES=6`` on run 28's build, from a checkout of
+576dd9e (ee2aa11 with runs/signoff.csv from run 28 and documents), took
+24 min 25 s beside the metal-only ECO's sign-off run. Every view was
+written and read back (``PASS handoff views``); the read-back of the SPEF
+with the functional SDC gave setup +26.3 ps at SS and hold +2.1 ps at FF,
+and with the shift SDC +1,992.5 ps and +2.1 ps, as sign-off. Power and
+the gated share passed (24.120 mW at full load, 12.9% idle, 30.6% quarter
+load; 97.9% gated), both compares passed with every port of the twelve
+views within 0.1 ps of the derated flat block:
+
+::
+
+    PASS compare: every port of the views within 2 ps optimistic and 10 ps pessimistic of the derated flat block
+
+and the spare-cell and static-drop reports were written
+(iseran_fec_spares.rpt, iseran_fec_ir.rpt: VDD 13.05 mV, 2.071%; VSS
+16.30 mV, 2.5868%). The last step then failed, as it should, since the
+committed notes named run 24's hand-off:
+
+::
+
+    FAIL notes: the notes name e6fec25f39e207bece9d17d416af1706a161bc09, and 7 files besides the documents changed before the hand-off's 576dd9ead9402a2593da5aa2049ae6ee96da4c0e: Makefile flow/Makefile.inc flow/eco_metal.tcl flow/eco_swap.tcl flow/layout_picture.tcl
+
+``make handoff-notes`` wrote the eleven tables from this hand-off, the
+hand-written figures of the notes were brought to run 28 (supply pins,
+hold inside the block, the read-back in both modes, the scan chains), and
+``make handoff-notes-check`` then passed, on the checkout of 576dd9e and
+again on 528d87c, where the notes are committed:
+
+::
+
+    PASS notes: 11 generated tables of doc/integration.rst equal the hand-off of commit 576dd9e
+
+runs/handoff_power.txt and runs/handoff_gated.txt are ``make
+handoff-excerpts`` of this hand-off.
+
+``signoff run signoff/iseran_fec.toml --release -j 8 --out
+build/signoff/release`` on a checkout of 576dd9e, on the same build, beside
+the hand-off, ended as follows in 20 min 59 s:
+
+::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS iseran_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its other groups passed as in section 2.
+
+11. Next
+========
+
+- Static drop: give every M9 strap a pin, so that the NIC's bumps feed the
+  straps over the standard-cell rows, and move the mesh so that each
+  column's rails meet a strap of each net near both ends; judge it with
+  sign-off's ir check on a routed run and a new hand-off, since it
+  changes the block's pins.
+- host_in: the fourth attempt, the stage-1 gates on an early tap of their
+  own, judged at the tree stage against its 644 hold cells.
+- The ECO stage's leakage swaps keep 40 ps at SS in the flow's own timing;
+  a floor set from the sign-off sessions' spread (about 1 ps here) could
+  take more of the 713 SLVT data cells that stayed.
+- The buffer ECO with the held-net route of flow/eco_metal.tcl.
