@@ -77,7 +77,7 @@ records.
 | Control outputs known after reset | none unknown | none unknown; scan_out held low while test_mode is 0 | run 28 final netlist, make check-xprop | met |
 | DRC, LVS, routing | clean | DRC 3 of 3 items (38,838 markers in rules that stock blocks break too are not judged); LVS 7 of 7 (pins traced, no device deck); routing 5 of 5 | run 28 sign-off | met |
 | Sign-off | SIGNOFF PASS from one clean `make signoff` | SIGNOFF PASS, 28 groups passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every project check passes | run 28: `make signoff` of ee2aa11 from an empty build folder | met |
-| Release run | nothing open | SIGNOFF PASS, 29 groups passed, record 23 of 23 against runs/signoff.csv, 13 min 19 s at 12 jobs | run 23: `signoff run --release` on the same build, at 36f1f5c | met |
+| Release run | nothing open | SIGNOFF PASS, 29 groups passed, record 23 of 23 against runs/signoff.csv, 20 min 59 s at 8 jobs beside the hand-off | run 28: `signoff run --release` on the same build, at 576dd9e | met |
 | Clean `make signoff`, run time | about 4 hours (closure) | 2 h 13 min at 12 threads: 1 h 47 min to GDS (detailed route 70 min), sign-off run 16 min, own checks 9 min; release 1.1 1 h 37 min | run 28 | met on this machine |
 
 ## Status
@@ -163,8 +163,8 @@ build/signoff/full/report.json). The last step fails when a table of
 doc/integration.rst that comes from these reports differs from what
 `make handoff-notes` writes from them; `make handoff-notes-fails` shows that
 check failing on its bad cases.
-It took about 40 minutes at two threads on run 20, beside the sign-off
-run. A top level reads
+It took 24 min 25 s at six threads on run 28's build, beside the
+metal-only ECO's sign-off run. A top level reads
 `-max iseran_fec_<corner>.lib` and `-min iseran_fec_<corner>_early.lib`,
 which carry the block's 5% derates, so it adds no margin of its own for the
 block. `make handoff-compare` fails when any port of a view is more than
@@ -211,6 +211,6 @@ signoff/iseran_fec_eco.toml, whose `[frozen]` table keeps the base layers,
 pins, outline and logic of the base variant's final database. The buffer
 ECO of `ECO=1` (flow/eco.tcl) still re-routes the whole block and is not
 usable; the held-net route of flow/eco_metal.tcl has not been tried with
-it. runs/17_release_1_2.rst, section 3, gives the run on run 24's database.
+it. runs/18_release_1_2.rst, section 9, gives the run on release 1.2's database, and runs/17_release_1_2.rst, section 3, the first one, on run 24's.
 
 `build/` holds every generated file and is never committed.
