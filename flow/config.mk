@@ -70,6 +70,7 @@ export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 1
 export MACRO_ROWS_HALO_Y    = 1
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/supply_pins.tcl
 
 # ============================================================================
 # Placement

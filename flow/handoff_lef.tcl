@@ -13,36 +13,27 @@ set block [ord::get_db_block]
 # Supply pins
 # ============================================================================
 
-# The database marks only the M9 straps of the last grid as pins. Every M8
-# and M9 shape of the mesh becomes a supply pin here, so that the top sees
-# those layers as its own connection and needs no obstruction on them. The
-# change stays in this session.
-set mesh_layers {M8 M9}
+# The database's own supply pins go into the abstract unchanged: every M9
+# strap of both nets (flow/supply_pins.tcl). M8 carries the mesh under them
+# and stays obstructed, so that the top joins the block on M9 only, where
+# the block's drop figure feeds it.
+set pin_layer M9
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} continue
-  set name [$bterm getName]
-  foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
-  set pin [odb::dbBPin_create $bterm]
-  foreach layer $mesh_layers { set shapes($name,$layer) 0 }
-  foreach swire [[$bterm getNet] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      set layer [[$box getTechLayer] getName]
-      if {$layer ni $mesh_layers} continue
-      odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      incr shapes($name,$layer)
+  set shapes 0
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq $pin_layer} { incr shapes }
     }
   }
-  $pin setPlacementStatus FIRM
-  foreach layer $mesh_layers {
-    puts "$name: $shapes($name,$layer) shapes on $layer"
-    if {$shapes($name,$layer) == 0} {
-      puts "ERROR: supply $name has no shape on $layer"
-      exit 1
-    }
+  puts "[$bterm getName]: $shapes pin shapes on $pin_layer"
+  if {$shapes == 0} {
+    puts "ERROR: supply [$bterm getName] has no pin on $pin_layer"
+    exit 1
   }
+  lappend supplies [$bterm getName]
 }
-if {![info exists shapes]} {
+if {![info exists supplies]} {
   puts "ERROR: $::env(HANDOFF_ODB) has no supply port"
   exit 1
 }
@@ -51,8 +42,8 @@ if {![info exists shapes]} {
 # Abstract
 # ============================================================================
 
-# Every occupied layer is obstructed over the whole outline, and the mesh
-# layers are then freed again, because on them only the supply pins remain.
+# Every occupied layer is obstructed over the whole outline, and M9 is then
+# freed again, because on it only the supply pins remain.
 set raw $::env(HANDOFF_WORK)/iseran_fec.bloated.lef
 write_abstract_lef -bloat_occupied_layers $raw
 
@@ -66,7 +57,7 @@ foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} { set obstruction 1 }
   if {$obstruction && [regexp {^\s*END\s*$} $line]} { set obstruction 0 }
   if {$obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-    set skip [expr {$layer in $mesh_layers}]
+    set skip [expr {$layer eq $pin_layer}]
   }
   if {$obstruction && $skip} continue
   lappend kept $line
