@@ -8,6 +8,7 @@ import re
 import sys
 
 SUPPLY_USES = {"POWER", "GROUND"}
+SUPPLY_PIN_LAYERS = {"M9"}
 MESH_LAYERS = {"M8", "M9"}
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]$")
@@ -131,12 +132,15 @@ def check_lef(path, ports, failures):
         if not supplies:
             failures.append(f"FAIL lef: no {use} pin")
         for name in supplies:
-            if not MESH_LAYERS <= pins[name]["layers"]:
-                failures.append(f"FAIL lef: supply {name} lacks shapes on {sorted(MESH_LAYERS - pins[name]['layers'])}")
+            if pins[name]["layers"] != SUPPLY_PIN_LAYERS:
+                failures.append(f"FAIL lef: supply {name} has shapes on {sorted(pins[name]['layers'])}, "
+                                f"not on {sorted(SUPPLY_PIN_LAYERS)} alone")
     if not SIGNAL_LAYERS & obstructed:
         failures.append("FAIL lef: no obstruction on the signal layers")
-    for layer in sorted(obstructed & MESH_LAYERS):
+    for layer in sorted(obstructed & SUPPLY_PIN_LAYERS):
         failures.append(f"FAIL lef: obstruction on {layer}, which carries only supply pins")
+    for layer in sorted(MESH_LAYERS - SUPPLY_PIN_LAYERS - obstructed):
+        failures.append(f"FAIL lef: no obstruction on {layer}, whose mesh has no pin")
     return f"lef {path}: {len(pins)} pins, obstructions on {len(obstructed)} layers"
 
 
