@@ -66,6 +66,7 @@ REPORTS = {
     "shift_compare": "shift-mode Liberty model against the flat block",
     "ir":            "static drop of each rail, from sign-off",
     "spares":        "spare cells by island",
+    "readback":      "read-back of every view",
 }
 
 
@@ -284,6 +285,32 @@ def read_ir(path):
     return rails, float(fields["power_mw"]), float(fields["supply_mv"])
 
 
+# The supply lines of the read-back report (flow/handoff_supply_pins.tcl):
+# the pin shapes of each net and layer in the database and the abstract,
+# and where each grid shape of the database lies in the abstract
+SUPPLY_PINS = re.compile(r"^readback supply (?P<net>\w+)\s+(?P<layer>\w+)\s+database\s+(?P<database>\d+)"
+                         r"\s+abstract\s+(?P<abstract>\d+)\s+(?P<verdict>same|differ)$")
+SUPPLY_SHAPES = re.compile(r"^readback supply (?P<net>\w+)\s+(?P<layer>\w+)\s+(?P<shapes>\d+) shapes:\s+(?P<pin>\d+) "
+                           r"in pins,\s+(?P<obstructed>\d+) obstructed,\s+(?P<open>\d+) open$")
+
+
+def read_supply(path):
+    lines = lines_of(path)
+    if not any(line.startswith("PASS supply pins") for line in lines):
+        raise Unknown(f"{os.path.basename(path)}: no passing supply-pin comparison")
+    pins, shapes = {}, {}
+    for line in lines:
+        if not line.startswith("readback supply "):
+            continue
+        match = SUPPLY_PINS.match(line) or SUPPLY_SHAPES.match(line)
+        if not match:
+            raise Unknown(f"{os.path.basename(path)}: supply line not understood: {line!r}")
+        (pins if "verdict" in match.groupdict() else shapes)[match["net"], match["layer"]] = match
+    if not pins or not shapes:
+        raise Unknown(f"{os.path.basename(path)}: no supply pin or supply shape lines")
+    return pins, shapes
+
+
 # The spare report of scripts/check_spares.tcl: a comment line with each
 # island's box, then one row for each spare cell of the island
 SPARE_HEADER = "island instance master x y orient tie"
@@ -485,6 +512,24 @@ def spares_table(run, manifest):
     return table(("Island", "Box (um)", "Cells"), rows) + [""] + source_line(run, path)
 
 
+def supply_pins_table(run, manifest):
+    path = manifest.report("readback")
+    pins, shapes = read_supply(path)
+    rows = []
+    for net, layer in sorted(shapes, key=lambda key: (key[0], int(key[1][1:]))):
+        shape = shapes[net, layer]
+        count, pin, obstructed = int(shape["shapes"]), int(shape["pin"]), int(shape["obstructed"])
+        if int(shape["open"]):
+            raise Unknown(f"{os.path.basename(path)}: {shape['open']} {net} shapes on {layer} are neither pin nor obstruction")
+        place = "pins" if pin == count else "obstructed" if obstructed == count else f"{pin} in pins, {obstructed} obstructed"
+        pin_row = pins.get((net, layer))
+        database = pin_row["database"] if pin_row else "0"
+        abstract = pin_row["abstract"] if pin_row else "0"
+        rows.append((net, layer, f"{count:,}", database, abstract, place))
+    return table(("Net", "Layer", "Grid shapes", "Pin shapes, database", "Pin shapes, abstract", "In the abstract"),
+                 rows) + [""] + source_line(run, path)
+
+
 TABLES = {
     "source":          source_table,
     "insertion":       insertion_table,
@@ -497,6 +542,7 @@ TABLES = {
     "power":           power_table,
     "gated":           gated_table,
     "spares":          spares_table,
+    "supply_pins":     supply_pins_table,
 }
 
 
