@@ -452,15 +452,44 @@ puts $names [join [lmap touched_net $touched {$touched_net getName}] "\n"]
 close $names
 write_def $scratch/reconnected.def
 
+# Clock nets
+set clock_names {}
+foreach block_net [$block getNets] {
+  if {[$block_net getSigType] eq "CLOCK"} {
+    lappend clock_names [$block_net getName]
+  }
+}
+if {![llength $clock_names]} {
+  utl::error FLW 979 "eco_metal: no net of the database has sig type CLOCK"
+}
+foreach touched_net $touched {
+  if {[$touched_net getSigType] eq "CLOCK"} {
+    utl::error FLW 980 "eco_metal: touched net [$touched_net getName] is a clock net"
+  }
+}
+set names [open $scratch/clock_nets.txt w]
+puts $names [join $clock_names "\n"]
+close $names
+
 # A detailed route of the whole block builds and checks every window, also
 # where nothing changed, which took over two hours on release 1.1's
 # database. Every other net is made special in a scratch DEF instead, with
 # its wires as special wires, so that the router sees them as fixed shapes
 # and routes only the touched nets. Their new wires are then spliced into
 # the reconnected DEF, and the database is read again from it.
+#
+# detailed_route keeps only the LEF's spacing to special wires, whatever
+# their net's rule. The scratch DEF therefore also rings the wires of every
+# net under a rule (the clock tree's) with blockages that make up the
+# rule's extra spacing.
 set route_start [clock seconds]
-exec python3 $flow_dir/eco_metal_def.py special $scratch/reconnected.def $scratch/scratch.def \
-  --nets $scratch/touched.txt --tech-lef $::env(TECH_LEF) >@ stdout 2>@ stderr
+set message [exec python3 $flow_dir/eco_metal_def.py special $scratch/reconnected.def $scratch/scratch.def \
+  --nets $scratch/touched.txt --tech-lef $::env(TECH_LEF) 2>@ stderr]
+puts $message
+if {![regexp {(\d+) blockages hold (\d+) nets} $message -> blockages ruled]} {
+  utl::error FLW 981 "eco_metal: no blockage count from eco_metal_def.py special"
+}
+record route_blockages "$blockages around the wires of $ruled nets under a rule"
 exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit -log $scratch/route.log \
   $flow_dir/eco_metal_route.tcl >@ stdout 2>@ stderr
 record route_seconds [expr {[clock seconds] - $route_start}]
@@ -485,6 +514,26 @@ if {[catch {exec python3 $flow_dir/eco_metal_def.py compare $scratch/reconnected
 }
 puts $message
 record untouched_nets [lindex [regexp -inline {(\d+) untouched nets keep} $message] 1]
+
+# Spacing of the new wires to the clock wires, by layer, against each
+# clock net's own rule
+set failed [catch {exec python3 $flow_dir/eco_metal_def.py clearance $scratch/final.def \
+  --nets $scratch/touched.txt --clock-nets $scratch/clock_nets.txt --tech-lef $::env(TECH_LEF) 2>@ stderr} message]
+puts $message
+set figures 0
+foreach line [split $message "\n"] {
+  if {[regexp {^eco_metal_def: clearance (\S+) (\S+) (.*)$} $line -> layer kind text]} {
+    record "clearance_${layer}_$kind" $text
+    incr figures
+  } elseif {[regexp {^eco_metal_def: FAIL (.*)$} $line -> text]} {
+    record clearance_fail $text
+  }
+}
+if {$failed || !$figures} {
+  close $summary
+  utl::error FLW 982 "eco_metal: a new wire is closer to a clock wire than its rule allows, or the clearance check did not run"
+}
+record clearance [regsub {^eco_metal_def: } [lindex [split [string trim $message] "\n"] end] ""]
 
 # ============================================================================
 # Result

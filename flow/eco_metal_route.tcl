@@ -17,6 +17,9 @@ read_def $scratch/scratch.def
 
 # Every net but the touched ones is special here, so global route and
 # detailed route see their wires as fixed shapes and route only the change.
+# The router keeps the LEF's spacing to those shapes. Nets under a rule
+# with more spacing are ringed with blockages in the scratch DEF, which
+# hold the new wires at the rule's spacing.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Capacity by layer as in pre_global_route.tcl, whose clock RC needs the
