@@ -61,7 +61,7 @@ include scripts/Makefile.inc
 # nothing, so they run side by side once the model and the vectors have
 # been checked.
 ci:
-	$(MAKE) --no-print-directory test-model vectors checks-selftest
+	$(MAKE) --no-print-directory test-model vectors checks-selftest eco-metal-selftest
 	$(MAKE) --no-print-directory -j3 ci-parallel
 
 ci-parallel: function check-operand ci-layout

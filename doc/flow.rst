@@ -456,9 +456,23 @@ marker against a neighbouring net, which rerouting that net mended (record
 7.2 Clock-rule spacing
 ----------------------
 
-In release 1.3 the scratch session holds every clock wire at its routing
-rule's spacing. The ECO's report gives the least spacing from each new
-wire to each clock wire, and the ECO fails when one lies below the rule.
+The scratch route holds the clock wires at their own routing rule.
+detailed_route keeps only the LEF's spacing to special wiring, so
+``eco_metal_def.py special`` rings every held wire of a net under a rule
+with thin routing blockages as wide as the rule's extra spacing, 18 nm on
+M1 to M3, 24 nm on M4 and M5 and 32 nm on M6 and M7. On run 28's final
+database these were 52,436 blockages around the wires of 569 of the 1,926
+clock nets. The blockages are thin strips because the technology LEF sets
+``USEMINSPACING OBS OFF``, under which one wide blockage is judged by the
+wide-metal spacing table.
+
+After the route, ``eco_metal_def.py clearance`` measures the spacing from
+every new wire to every clock wire, layer by layer, against that net's
+rule or the LEF's spacing, as edge-to-edge distance between rectangles on
+one layer. The figures go to eco_metal.txt, and any spacing below its bar
+fails the ECO. ``make eco-metal-selftest``, which CI runs, shows the check
+failing on a new wire one track from a double-spaced clock wire. The
+clock pins and the cut layers are not covered.
 
 7.3 Run times
 -------------
