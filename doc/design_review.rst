@@ -522,7 +522,8 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        left the peak on the same rail end (run 24, 2.89%).
      - run 28, sign-off ir: 2.59% on VSS against 2.89% (first fix, run
        24). The rest lies in the grid: the M9 straps over the rows have no
-       pin (runs/18_release_1_2.rst, section 5), which is open
+       pin (runs/18_release_1_2.rst, section 5), which finding 51
+       closes (run 29: 1.31% on VSS)
    * - 48
      - Global route's estimate gave the clock nets the RC of an ordinary
        wire, while the tree is routed with double spacing. Clock pins were
@@ -565,13 +566,58 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        run 28: 1,816 cells to LVT, SLVT share 1.5%, full-load power
        24.120 mW
 
+   * - 51
+     - The supply pins were not one thing. The database, the DEF and the
+       GDS pinned only the mesh grid's M9 straps over the SRAMs (12 VDD
+       and 15 VSS shapes), and sign-off's drop analysis fed the rails
+       from those alone, while the LEF abstract made every M8 and M9
+       shape a pin. The columns between the SRAM pairs were fed only
+       through the M8 mesh, and VSS dropped 2.59%.
+     - medium
+     - Every M9 strap of both nets is a pin in the floorplan database
+       (flow/supply_pins.tcl). The abstract writes the database's pins
+       and obstructs M8, and the hand-off's read-back compares the two
+       sets of pins by net and layer (flow/handoff_supply_pins.tcl).
+     - run 29, sign-off ir; make handoff (make handoff-supply-pins);
+       make handoff-supply-pins-fails
+   * - 52
+     - The integration notes said in one section that the NIC reaches the
+       block through the pinned straps only, and in another that it must
+       feed every M9 strap along its length.
+     - low
+     - The notes state the supply pins once (section 2.2), with a table
+       that make handoff-notes writes from the read-back, and the drop
+       section rests on the same pins.
+     - run 29, make handoff (notes check)
+   * - 53
+     - The metal-only ECO's scratch route held the clock wires as special
+       wiring, to which the detailed router keeps only the LEF's spacing,
+       so a new wire could come closer to a clock wire than the clock's
+       routing rule allows. Rerouting 22 data nets beside clock wires on
+       run 28's database left 4 such spacings on 3 nets.
+     - low
+     - The scratch DEF rings every held wire of a net under a rule with
+       blockages as wide as the rule's extra spacing, and
+       eco_metal_def.py clearance fails the ECO on a new wire closer to a
+       clock wire than its rule (flow/eco_metal.tcl).
+     - make eco-metal-selftest (CI); run 29, make eco-metal, make
+       signoff-eco
+   * - 54
+     - The buffer ECO (ECO=1) stayed a flow option, though its detailed
+       route never converged on this block.
+     - low
+     - flow/eco.tcl and the option are taken out; ECO accepts swap, 0 or
+       auto and stops on any other value.
+     - runs/19_release_1_3.rst, section 8
+
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding
 24 from the first global route, findings 25 to 31 from the first
 sign-off run of the routed block (run 14), findings 32 to 34 from the
 routing and sign-off of run 18, finding 35 from the hand-off of run 20,
 findings 36 to 43 from the hold-cell and hand-off work after release
-1.0, and findings 44 to 50 from the work on release 1.2.
+1.0, findings 44 to 50 from the work on release 1.2, and findings 51 to
+54 from the work on release 1.3.
 
 3. Budget recomputation
 =======================
@@ -728,4 +774,26 @@ Finding  Run and check                                                Result
                                                                       route, median drift -0.3 ps
 49       run 28, ECO stage; sign-off slack                            +26.4 ps at SS
 50       run 28, ECO stage; make check-slvt; make check-power         1.5% SLVT, 24.120 mW
+=======  ===========================================================  ===============================
+
+8. Coverage in release 1.3
+==========================
+
+Findings 51 to 54 changed the supply pins, the abstract, the metal-only
+ECO or the notes after release 1.2. The following table gives the run of
+release 1.3 that covers each one and its result. "Run 29" is the clean
+``make signoff`` of 8d34518 with ``make eco-metal``, ``make
+signoff-eco``, ``make handoff`` and the release run on the same build
+(runs/19_release_1_3.rst). Findings 1 to 50 are covered by the same groups
+and checks of run 29 as of run 28, and each passed.
+
+=======  ===========================================================  ===============================
+Finding  Run and check                                                Result
+=======  ===========================================================  ===============================
+51       run 29, sign-off ir; make handoff (supply pins)              1.31% VSS, 0.78% VDD; pins
+                                                                      equal by net and layer
+52       run 29, make handoff (notes check)                           see record 19, section 10
+53       make eco-metal-selftest; run 29, make eco-metal,             0.378 um on M2 against
+         make signoff-eco                                             0.036 um; SIGNOFF_ECO_SHORT
+54       runs/19_release_1_3.rst, section 8                           ECO=1 stops make
 =======  ===========================================================  ===============================

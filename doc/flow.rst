@@ -139,35 +139,41 @@ minutes.
 
 Each flow target brings the stages before it up to date first, and
 ``make`` alone runs ``make place``. Every stage runs at ``NUM_CORES``
-threads. The stages and their times in run 28 at the default 12 threads,
-from a clean checkout with an empty build folder (record 18, section 1),
-are given in the following table.
+threads. The stages and their times in runs 29 and 28 at the default 12
+threads, from a clean checkout with an empty build folder (record 19,
+section 7, and record 18, section 1), are given in the following table.
 
-==================  ==================================================================  ============
-Target              Stage                                                               Run 28
-==================  ==================================================================  ============
-``netlist``         synthesis to the canonical netlist                                  1 min, with
-                                                                                        ``synth``
+==================  ======================================================  ============  ============
+Target              Stage                                                   Run 29        Run 28
+==================  ======================================================  ============  ============
+``netlist``         synthesis to the canonical netlist                      1 min, with   1 min, with
+                                                                            ``synth``     ``synth``
 ``synth``           synthesis database with the corners
-``floorplan``       outline, pins, scan replacement, macros and power grid              2 min
-``global-place``    global placement, scan stitch, spare-cell islands, supply           3 min
-                    connections
-``place``           resizing and detailed placement                                     4 min
-``cts``             clock tree, chains restitched by clock leaf, hold repair            7 min
-``global-route``    global route with the extraction's RC on the clock nets, repair     7 min
-``route``           detailed route                                                      70 min
-``eco``             ECO stage (section 4)                                               8 min
-``final``           final report                                                        5 min, with
-                                                                                        ``gds``
-``gds``             GDS from the final DEF, each path split at its bare wire ends
-``eco-check``       extraction and sign-off timing of the routed database, for          1 min (run
-                    ``ECO=auto``                                                        24)
-``floorplan-gds``   GDS of the floorplan database (section 3.3)                         not timed
-``timing``          functional timing of the placed block at SS by unit                 not timed
-==================  ==================================================================  ============
+``floorplan``       outline, pins, scan replacement, macros, power grid     2 min         2 min
+                    and supply pins
+``global-place``    global placement, scan stitch, spare-cell islands,      3 min         3 min
+                    supply connections
+``place``           resizing and detailed placement                         4 min         4 min
+``cts``             clock tree, chains restitched by clock leaf, hold       8 min         7 min
+                    repair
+``global-route``    global route with the extraction's RC on the clock      8 min         7 min
+                    nets, repair
+``route``           detailed route                                          80 min        70 min
+``eco``             ECO stage (section 4)                                   8 min         8 min
+``final``           final report                                            5 min, with   5 min, with
+                                                                            ``gds``       ``gds``
+``gds``             GDS from the final DEF, each path split at its bare
+                    wire ends
+``eco-check``       extraction and sign-off timing of the routed            not run       1 min (run
+                    database, for ``ECO=auto``                                            24)
+``floorplan-gds``   GDS of the floorplan database (section 3.3)             not timed     not timed
+``timing``          functional timing of the placed block at SS by unit     not timed     not timed
+==================  ======================================================  ============  ============
 
-The flow took 1 h 47 min from the checkout to GDS in run 28, which shared
-the machine with run 27's sign-off run up to the global route. Run 28's
+The flow took 1 h 58 min from the checkout to GDS in run 29, whose global
+and detailed route shared the machine with trials of the metal-only ECO,
+and 1 h 47 min in run 28, which shared it with run 27's sign-off run up to
+the global route. Both give the same database but for the supply pins. Run 28's
 detailed route left 11,019 violations after its first iteration and none
 after the seventh. The GDS step splits the DEF's paths before each wire end
 without extension (flow/def_wire_ends.py), so that the GDS keeps the
@@ -267,18 +273,18 @@ then runs ``signoff run signoff/iseran_fec.toml`` in both modes at every
 corner, followed by the project's own checks on the final netlist and
 database. Every check runs even after one fails, and the target fails if
 any did. A miss stands in signoff/pending with its figure. The parts of
-run 28's ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12
-SIGNOFF_ARGS=--record`` took the times of the following table (record 18,
-section 1).
+run 29's and run 28's ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record`` took the times of the following table (record 19,
+section 7, and record 18, section 1).
 
-=================================  ====================  ==============
-Part                               Run 28                Threads, jobs
-=================================  ====================  ==============
-flow to GDS (section 3.1)          1 h 47 min            12
-sign-off run                       16 min                12 jobs
-project checks                     9 min                 see 5.2
-whole ``make signoff``             2 h 12 min 36 s       12
-=================================  ====================  ==============
+=================================  ===============  ===============  ==============
+Part                               Run 29           Run 28           Threads, jobs
+=================================  ===============  ===============  ==============
+flow to GDS (section 3.1)          1 h 58 min       1 h 47 min       12
+sign-off run                       16 min           16 min           12 jobs
+project checks                     8 min            9 min            see 5.2
+whole ``make signoff``             2 h 22 min 4 s   2 h 12 min 36 s  12
+=================================  ===============  ===============  ==============
 
 The sign-off run runs at ``SIGNOFF_JOBS=6`` by default.
 ``SIGNOFF_ARGS=--record`` rewrites the block's rows of runs/signoff.csv

@@ -6,10 +6,115 @@
 Iseran-FEC release notes
 ==========================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Release
+-----------
+
+Release 1.3 hands the same block to the NIC top level with one definition
+of its supply pins: every M9 strap of both nets is a pin in the database,
+the DEF, the GDS and the LEF abstract alike, and the static drop that
+sign-off reads over those pins is under the 2.5% aim on each rail. It
+comes from run 29 (runs/19_release_1_3.rst): ``make signoff
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` on a clean checkout of 8d34518
+with an empty build folder, which built the block to GDS in 1 h 58 min
+and ended SIGNOFF PASS with every project check passing (2 h 22 min in
+all), then ``make eco-metal`` with ``make signoff-eco``, ``make handoff``
+and ``signoff run signoff/iseran_fec.toml --release`` on the same build
+(record 19, sections 5 and 10). The commits after 8d34518 change no input
+of the flow stages: they add the metal-only ECO's clock-rule spacing, the
+integration notes written from run 29's hand-off, the records and the
+documents. The function, the ports, the registers and the testbench are
+those of release 1.2.
+
+Release 1.2 stays buildable from ee2aa11 (section 2.1): ``git checkout
+ee2aa11`` and ``make signoff SIGNOFF_JOBS=12`` with an empty build folder
+(about 2 h 15 min at 12 threads), then ``make handoff``.
+
+1.2 Changes
+-----------
+
+- Every M9 strap of both supply nets is a pin (flow/supply_pins.tcl), 20
+  VDD and 21 VSS shapes against 12 and 15. The grid's shapes, the
+  placement, the routing and every timing and power figure are those of
+  release 1.2.
+- The LEF abstract writes the database's supply pins and invents none. M8
+  carries no pin and is obstructed over the whole outline with M1 to M7,
+  so the NIC joins the block on M9 only.
+- The hand-off's read-back compares the abstract's supply pins with the
+  database's, net by net and layer by layer, and fails on any difference
+  or on a supply shape that is neither pin nor obstruction (``make
+  handoff-supply-pins``). Release 1.2's abstract fails it.
+- The integration notes state the supply pins once (section 2.2), with a
+  table written from the hand-off's read-back, and the drop section
+  (section 10.1) rests on the same pins.
+- The metal-only ECO holds every clock wire at its routing rule's spacing
+  during its scratch route, and its report gives the least spacing from
+  the new wires to the clock wires by layer and fails below the rule.
+- The buffer ECO (``ECO=1``, flow/eco.tcl) is taken out of the flow.
+- The README is short, and the flow's detail is a chapter of its own
+  (doc/flow.rst).
+
+1.3 Contents
+------------
+
+The views of release 1.2 (section 2.3), written from run 29. The LEF
+abstract's supply pins are the database's M9 pins, and M8 is obstructed.
+
+1.4 Figures
+-----------
+
+Run 29 against run 28 (release 1.2):
+
+===============================  ==============================  ====================  ====================
+Figure                           Target                          Release 1.3 (run 29)  Release 1.2 (run 28)
+===============================  ==============================  ====================  ====================
+static drop, VSS                 at most 2.5% (3% limit)         1.31%, 8.2 mV         2.59%, 16.3 mV
+static drop, VDD                 at most 2.5% (3% limit)         0.78%, 4.9 mV         2.07%, 13.0 mV
+supply pin shapes on M9          every strap                     20 VDD, 21 VSS        12 VDD, 15 VSS
+supply pins of the abstract      the database's                  M9 only, equal        every M8 and M9 shape
+hold cells, total                at most 1,697                   1,697                 1,697
+full-load power, SS              at most 24.120 mW               24.120 mW             24.120 mW
+quarter-load power               at most 40% of full load        7.390 mW, 30.6%       7.390 mW, 30.6%
+idle power                       at most 15% of full load        3.112 mW, 12.9%       3.112 mW, 12.9%
+setup slack at SS                not negative                    +26.4 ps              +26.4 ps
+hold slack at FF, func           not negative, no swap           +2.1 ps               +2.1 ps
+hold slack at FF, shift          not negative, no swap           +2.1 ps               +2.1 ps
+metal-only ECO                   SIGNOFF PASS, frozen            SIGNOFF_ECO_FIGURE
+clock spacing of the ECO         at least the rule               0.378 um on M2        not measured
+die                              unchanged                       39,960 um2            39,960 um2
+sign-off                         SIGNOFF PASS                    SIGNOFF PASS          SIGNOFF PASS
+===============================  ==============================  ====================  ====================
+
+The placed cells (66,284), the area (9,333.5 um2), the SLVT share (1.5%),
+the gated share (97.9%) and the clock figures are those of release 1.2.
+
+1.5 Known limitations
+---------------------
+
+- The limitations of release 1.2 (section 2.5) stand, except the static
+  drop, the metal-only ECO's spacing to clock wires and the buffer ECO.
+- The VSS rails of the columns between the SRAM pairs meet a VSS strap
+  only in their middle, where the block's worst drop (8.2 mV) lies.
+- The metal-only ECO's clearance check measures wires only, edge to edge;
+  clock pins and cut layers are not covered.
+- Sign-off's ir check needs extracted wires, so a grid change is judged
+  on a routed database only.
+
+1.6 Open items
+--------------
+
+- A VSS strap near each end of the column rails, judged by a routed run.
+- host_in keeps 644 hold cells; the fourth attempt (an early tap for its
+  stage-1 gates) was not made.
+- The NIC's points of section 4.5 are still open.
+- signoff/pending is empty at the release.
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 hands the same block to the NIC top level with spare cells in
@@ -26,9 +131,9 @@ runs/signoff.csv from run 28, the integration notes written from its
 hand-off, the hold-drift report's input file, the records and the
 documents. The function, the ports, the registers and the testbench are
 those of release 1.1. Release 1.1 stays buildable from 98f3270 (section
-2.1).
+3.1).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 - Islands of spare cells in the base layers: 49 islands of 13 cells each
@@ -62,16 +167,16 @@ those of release 1.1. Release 1.1 stays buildable from 98f3270 (section
 - ``make clock-crossings`` times the core_clk and cfg_clk crossings apart,
   in each direction and mode, at SS and FF.
 
-1.3 Contents
+2.3 Contents
 ------------
 
-The views of release 1.1 (section 2.3), written from run 28, with the
+The views of release 1.1 (section 3.3), written from run 28, with the
 derates in every Liberty view, and in addition ``iseran_fec_spares.rpt``
 (the spare cells by island, with places and kinds) and
 ``iseran_fec_ir.rpt`` (the static drop of each rail from the sign-off
 run), both listed in MANIFEST.txt.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 Run 28 against run 23 (release 1.1):
@@ -108,10 +213,10 @@ leakage, 0.009 mW. The placed cells and the area include the 637 spare
 cells (80.7 um2). The hold cells are ``make hold-cells`` on the
 global-routed database.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
-- The limitations of release 1.1 (section 2.5) stand, except the
+- The limitations of release 1.1 (section 3.5) stand, except the
   underated views, the figures of the integration notes and the
   crossings, which are now timed apart (record 18, section 7).
 - The static drop is 2.59% on VSS, under the 3% limit but over the 2.5%
@@ -124,20 +229,20 @@ global-routed database.
 - The buffer ECO (``ECO=1``) still reroutes the whole block and is not
   usable.
 
-1.6 Open items
+2.6 Open items
 --------------
 
 - The static drop against 2.5%: a third attempt, a pin on every M9
   strap, changes the block's pins.
 - host_in keeps 644 hold cells; the fourth attempt (an early tap for its
   stage-1 gates) was not made.
-- The NIC's points of section 3.5 are still open.
+- The NIC's points of section 4.5 are still open.
 - signoff/pending is empty at the release.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 hands the same block to the NIC top level with the hold cells
@@ -150,14 +255,14 @@ project check passing, then ``make handoff`` on the same build, then
 23 figures with runs/signoff.csv). 36f1f5c adds only runs/signoff.csv
 from run 23. The function, the ports, the registers and the testbench are
 those of release 1.0. Release 1.0 stays buildable from commit 9100ed0
-(section 3.1).
+(section 4.1).
 
 Release 1.1 is rebuilt from 98f3270 with an empty build folder by ``git
 checkout 98f3270``, ``make signoff SIGNOFF_JOBS=12`` (about 1 h 40 min at
 12 threads on this machine) and ``make handoff``; a rebuild made so in
 the work on release 1.2 gave run 23's figures (record 17).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 - The scan chains are restitched after the clock tree and before its hold
@@ -179,10 +284,10 @@ the work on release 1.2 gave run 23's figures (record 17).
   early, read back and compared with the flat block.
 - The README picture's pin labels no longer overlap on the west edge.
 
-2.3 Contents
+3.3 Contents
 ------------
 
-The views of release 1.0 (section 3.2), written from run 23, and in
+The views of release 1.0 (section 4.2), written from run 23, and in
 addition:
 
 =========================================  ============================================
@@ -193,7 +298,7 @@ File                                       Contents
 ``iseran_fec_shift_model_vs_flat.rpt``     shift-mode views against the flat block
 =========================================  ============================================
 
-2.4 Figures
+3.4 Figures
 -----------
 
 Run 23 against run 20 (release 1.0):
@@ -227,10 +332,10 @@ The hold cells are ``make hold-cells`` on the global-routed database; the
 power figures are the project's power check on the final netlist and
 SPEF at SS (standard cells only).
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
-- The limitations of release 1.0 (section 3.4) stand, except the hold
+- The limitations of release 1.0 (section 4.4) stand, except the hold
   cells and the binding crossing: hold at FF is now +1.4 ps on a scan hop
   between two leaf groups (func) and on the scan_in[0] port path (shift).
 - The static IR drop is 2.92%, closer to the 3% limit than 1.0's 2.45%.
@@ -240,20 +345,20 @@ SPEF at SS (standard cells only).
   views against the flat block, power and IR drop) are release 1.0's;
   run 23's hand-off reports hold 1.1's.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 - host_in takes 719 hold cells; three attempts to clock its stage-1
   registers earlier were not kept (runs/14_hold_cells.rst).
 - Global route's clock estimate is 20 to 31 ps later than the
   extraction and adds 350 hold cells.
-- The NIC's points of section 3.5 are still open.
+- The NIC's points of section 4.5 are still open.
 - signoff/pending is empty at the release.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 hands ``iseran_fec``, the erasure-coding engine of one 200G
@@ -279,7 +384,7 @@ checkout 9100ed0``, ``make signoff SIGNOFF_JOBS=12`` (about 5 hours at 12
 threads) and ``make handoff``. Later commits change the flow, so the same
 commands on them give another layout.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The release contains the views given in the following table.
@@ -308,7 +413,7 @@ insertion delays, the reset behavior, the IR-drop share and the open
 questions for the NIC. The interface datasheet specifies the ports and
 registers.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The figures of the release are given in the following table, all from run
@@ -338,7 +443,7 @@ The clock insertion delays, the port windows at each corner and the
 comparison of the timing views with the flat block are in the integration
 notes (sections 3.2, 4.2 and 5.2), also from run 20.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 - Hold inside the block is +1.1 ps at FF, on a crossing from a core_clk
@@ -369,7 +474,7 @@ notes (sections 3.2, 4.2 and 5.2), also from run 20.
   the four hours that the closure aimed at; detailed route is 2 h 57 min
   of it.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 - The NIC has still to confirm the points of section 14 of the integration

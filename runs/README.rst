@@ -53,6 +53,8 @@ Run  Record                      Stage         WNS ps    TNS ns    Hold ps   Ove
 27   18_release_1_2.rst          routed, GDS   +11.9     0         +2.1      0                pass [h]    21,901      66,284
 28   18_release_1_2.rst          global route  +17.5     0         n/a       0                11,019 [c]  21,901      n/a
 28   18_release_1_2.rst          routed, GDS   +26.4     0         +2.1      0                pass [h]    21,901      66,284
+29   19_release_1_3.rst          global route  +17.5     0         n/a       0                11,019 [c]  21,901      n/a
+29   19_release_1_3.rst          routed, GDS   +26.4     0         +2.1      0                pass [h]    21,901      66,284
 ===  ==========================  ============  ========  ========  ========  ===============  ==========  ==========  ======
 
 Runs 08 and 09 are probes of the global router on placed databases without
@@ -112,8 +114,11 @@ kernel in its detailed route for want of memory and has no row. Run 27
 ended SIGNOFF PASS with the ECO stage of a3cdd41, which copied its routed
 database unchanged. Run 28 is the clean run of release 1.2, whose rows
 are read as run 24's; its routed database is run 27's, and runs/signoff.csv
-now comes from its sign-off run. Runs
-18 and 19 took run 17's netlist and floorplan. Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
+now comes from its sign-off run. Run 29 is record 19, the clean run of
+release 1.3, whose rows are read as run 28's: every M9 strap is a supply
+pin, and its placement, routing and figures are run 28's but for the
+static drop. runs/signoff.csv comes from its sign-off run, unchanged.
+Runs 18 and 19 took run 17's netlist and floorplan. Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
 placed without the routability loop, which gives the only overflow
 estimate. Run 06 is the committed settings on the latest RTL, with no
 endpoint under 50 ps of slack. Run 07 took run 06 through the stock tree
