@@ -794,6 +794,7 @@ Finding  Run and check                                                Result
                                                                       equal by net and layer
 52       run 29, make handoff (notes check)                           see record 19, section 10
 53       make eco-metal-selftest; run 29, make eco-metal,             0.378 um on M2 against
-         make signoff-eco                                             0.036 um; SIGNOFF_ECO_SHORT
+         make signoff-eco                                             0.036 um; SIGNOFF PASS, frozen
+                                                                      4 of 4
 54       runs/19_release_1_3.rst, section 8                           ECO=1 stops make
 =======  ===========================================================  ===============================

@@ -81,7 +81,7 @@ idle power                       at most 15% of full load        3.112 mW, 12.9%
 setup slack at SS                not negative                    +26.4 ps              +26.4 ps
 hold slack at FF, func           not negative, no swap           +2.1 ps               +2.1 ps
 hold slack at FF, shift          not negative, no swap           +2.1 ps               +2.1 ps
-metal-only ECO                   SIGNOFF PASS, frozen            SIGNOFF_ECO_FIGURE
+metal-only ECO                   SIGNOFF PASS, frozen            SIGNOFF PASS, 4 of 4  SIGNOFF PASS, 4 of 4
 clock spacing of the ECO         at least the rule               0.378 um on M2        not measured
 die                              unchanged                       39,960 um2            39,960 um2
 sign-off                         SIGNOFF PASS                    SIGNOFF PASS          SIGNOFF PASS

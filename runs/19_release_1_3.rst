@@ -150,11 +150,13 @@ Form        VDD                        VSS                          Source
 ==========  =========================  ===========================  =====================
 database    20 shapes on M9            21 shapes on M9              6_final.odb
 DEF         20 rectangles on M9        21 rectangles on M9          6_final.def, PINS
-GDS         41 shapes on 90/251 (M9 pin) with one label each        6_final.gds
+GDS         20 shapes on M9 pin layer  21 shapes on M9 pin layer    6_final.gds, 90/251
 abstract    20 shapes on M9            21 shapes on M9              iseran_fec.lef
 ==========  =========================  ===========================  =====================
 
-Run 28's GDS has 27 shapes on the M9 pin layer, its database 12 and 15.
+The GDS's pin shapes carry no net, and the 41 of them stand at the x of
+the database's 41 pin shapes, VSS and VDD by turns every 5.4 um across the
+block; run 28's GDS has 27 and its database 12 and 15.
 ``make handoff-supply-pins`` (flow/handoff_supply_pins.tcl, part of the
 hand-off's read-back) compares the abstract's pin shapes with the
 database's, net by net and layer by layer, and checks that every supply
@@ -214,7 +216,7 @@ whose other figures are held at run 28's. Section 11 gives it as the next
 step.
 
 The notes' drop table (integration notes, section 10.1) gives what is
-left to the levels above: 1.69% (10.6 mV) on VSS and 2.22% (14.0 mV) on
+left to the levels above: 1.69% (10.7 mV) on VSS and 2.22% (14.0 mV) on
 VDD of the 3% limit.
 
 5. Metal-only ECO
@@ -284,7 +286,22 @@ The ECO's spacing report, from eco_metal.txt:
   clearance_M3_lef       0.414 um meets 0.018 um (LEF) to other clock wires, clock net clknet_1_1__leaf_u_tx_path.u_encoder.input_clock, new wire of spare_32_high
   clearance              86 wire shapes of 4 touched nets keep the spacing of 1926 clock nets (570 under a rule)
 
-SIGNOFF_ECO_RESULT
+``make signoff-eco SIGNOFF_JOBS=6 SIGNOFF_ECO_ARGS=--record``
+(signoff/iseran_fec_eco.toml: the locked limits and a ``[frozen]`` table
+whose start is run 29's final database) ended SIGNOFF PASS in 19 min 54 s,
+beside the hand-off:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 172 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS iseran_fec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen figures: base_layers, pins, outline and logic with 0 changes,
+cells_added, cells_removed, cells_resized and cells_moved 0,
+nets_rerouted 4. The frozen pins are the 41 supply pin shapes of run 29's
+database and its 2,945 signal pins. ``--record`` rewrote the
+configuration's rows of runs/signoff.csv, which came out unchanged.
 
 6. Worst paths
 ==============
@@ -362,7 +379,55 @@ commands. The detail of the build, every make target with its run time
 and threads, the ECO options and the hand-off, moved to the flow chapter,
 doc/flow.rst.
 
-HANDOFF_RESULT
+10. Hand-off and release run
+============================
+
+``make handoff NUM_CORES=6`` on run 29's build first ran from a checkout
+of d9aab1b in which ``make picture-units`` had just rewritten
+runs/layout_units.png, and took 20 min 39 s beside the ECO's sign-off
+run. Every view was written and read back (``PASS handoff views``), the
+supply pins of the abstract equalled the database's (section 3), power
+and the gated share passed (24.120 mW at full load, 12.9% idle, 30.6%
+quarter load; 97.9% gated), both compares passed with every port of the
+twelve views within 2 ps optimistic and 10 ps pessimistic of the derated
+flat block, and the spare-cell and drop reports were written
+(iseran_fec_ir.rpt: VDD 4.91 mV, 0.780%; VSS 8.22 mV, 1.3054%). The
+manifest named the commit "with uncommitted changes", so the picture was
+restored and ``make handoff`` run again on the clean checkout. With the
+views and reports up to date, it read every view back and wrote the
+manifest in 3 min 13 s:
+
+::
+
+  PASS handoff views
+  readback iseran_fec.lef: class BLOCK, 222.995 x 179.196 um, 2945 signal and 2 supply pins, 12 obstructions
+  readback supply VDD  M9  database  20  abstract  20  same
+  readback supply VSS  M9  database  21  abstract  21  same
+  readback supply VDD  M8   4376 shapes:     0 in pins,  4376 obstructed, 0 open
+  readback supply VSS  M8   4195 shapes:     0 in pins,  4195 obstructed, 0 open
+  PASS supply pins of iseran_fec.lef
+
+The read-back of the SPEF with the functional SDC gave setup +26.3 ps at
+SS and hold +2.1 ps at FF, and with the shift SDC +1,992.5 ps and +2.1
+ps, as sign-off. The last step then failed, as it should, since the
+committed notes named release 1.2's hand-off:
+
+::
+
+  FAIL notes: the notes name 576dd9ead9402a2593da5aa2049ae6ee96da4c0e, and 17 files besides the documents changed before the hand-off's d9aab1b85c7e0e45ec0cc92f4c31dc86889e2a10: Makefile flow/Makefile.inc flow/config.mk flow/eco.tcl flow/eco_metal.tcl
+
+``make handoff-notes`` wrote the twelve tables from this hand-off, the
+supply-pin table among them, and the hand-written figures of the notes
+were brought to run 29 (the hand-off's source, hold inside the block, the
+crossings, the read-back in both modes, the scan chains). ``make
+clock-crossings`` on the same build gave the same figures as run 28:
++18.0 ps of hold at FF from core_clk to cfg_clk and +12.3 ps from cfg_clk
+to core_clk, in both modes. NOTES_CHECK
+
+runs/handoff_power.txt and runs/handoff_gated.txt are ``make
+handoff-excerpts`` of this hand-off.
+
+RELEASE_RESULT
 
 11. Next
 ========

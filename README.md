@@ -50,7 +50,7 @@ move. "sign-off (bench)" is that group of the run's sign-off run.
 | Standard-cell area | (not a limit) | 9,333.5 um2, 80.7 um2 of spares included | same | run 29 sign-off, runs/signoff.csv | recorded |
 | Placed cells | (not a limit) | 66,284, 637 spares included | same | run 29, make check-slvt | recorded |
 | Spare cells | about 1% of placed cells, every cell within 25 um of an island | 49 islands, 637 cells (0.96%), reach 20.5 um | same | run 29, make check-spares | met |
-| Metal-only ECO on the spares | SIGNOFF PASS with base layers, pins, outline and logic frozen | SIGNOFF_ECO_CELL | SIGNOFF PASS, frozen 4 of 4, 4 nets rerouted in 67 s | run 29's final database: make eco-metal, make signoff-eco | met |
+| Metal-only ECO on the spares | SIGNOFF PASS with base layers, pins, outline and logic frozen | SIGNOFF PASS, frozen 4 of 4, 4 nets rerouted in 52 s; new wires 0.378 um or more from clock wires under a rule (rule 0.036 um) | SIGNOFF PASS, frozen 4 of 4, 4 nets rerouted in 67 s | run 29's final database: make eco-metal, make signoff-eco | met |
 | Hold cells | at most release 1.2's 1,697, fewer than 500 on scan hops | 1,697, 417 on scan hops | same | run 29's global-routed database, make hold-cells | met |
 | Full-load standard-cell power | at most release 1.2's 24.120 mW | 24.120 mW at SS | same | run 29, make signoff (check-power) | met |
 | Setup slack at SS, 1.0 GHz | not negative, and not below release 1.1's +20.2 ps | +26.4 ps, routed and extracted | same | run 29 | met |
@@ -125,7 +125,7 @@ check passing.
 `make ci` runs the model's tests, the vector check and the self-tests, then
 the bench with coverage and mutants, the operand bench and the flow through
 global placement with its checks. `make signoff` took 2 h 22 min at 12
-threads in run 29, and `make handoff` HANDOFF_TIME on the same build. The
+threads in run 29, and `make handoff` 20 min 39 s on the same build. The
 [implementation flow](doc/flow.rst) gives every make target with its run
 time and threads, the ECO stage's options, the metal-only ECO, the hand-off
 views and the memory that detailed route needs. `build/` holds the
