@@ -96,8 +96,8 @@ gzip, coreutils and findutils), fails when ``signoff``, ``verilator``,
 ``yosys``, ``openroad``, ``sta``, ``python3`` or OpenROAD-flow-scripts is
 missing, and runs ``make ci NUM_CORES=8``.
 
-``make ci`` first runs the model's tests, the vector check and the
-self-tests of the netlist checks in turn. It then runs three branches side
+``make ci`` first runs the model's tests, the vector check, the self-tests
+of the netlist checks and the metal-only ECO's self-test in turn. It then runs three branches side
 by side (``make -j3 ci-parallel``), which share nothing. The targets of
 CI are given in the following table.
 
@@ -107,6 +107,8 @@ Target                     Action                                               
 ``test-model``             unit tests of the Python reference model                         1
 ``vectors``                regenerates tb/vectors from the model, fails when they differ    1
 ``checks-selftest``        each netlist check fails on its bad case in tests/cases/         1
+``eco-metal-selftest``     the ECO's wire comparison and clock clearance fail on their      1
+                           bad cases, and the clock wire under a rule is ringed
 ``function``               ``signoff run --only lock,design,bench,coverage,mutants``        ``NUM_CORES``
 ``check-operand``          row-two operand isolation bench on the RTL                       not set
 ``ci-flow``                the flow through global placement, then ``flow-checks``          ``NUM_CORES``
@@ -128,8 +130,9 @@ The constraint check fails on any SDC name that matches nothing, since
 OpenSTA only warns there, and on an endpoint that is unconstrained in every
 mode. ``make ci`` passed in 29 minutes on a clean clone of abf65fc, the
 flow commit of release 1.0, beside run 20 (Iseran-FEC design review,
-section 5). It has not been timed on a later release, and CI aims at 20
-minutes.
+section 5). .ci/run passed in 12 min 15 s on a clean clone of 6910a27,
+the documents commit of release 1.3, with an empty home folder and
+beside the release run (record 19, section 10). CI aims at 20 minutes.
 
 3. Flow stages
 ==============
@@ -388,38 +391,42 @@ The targets that ``make handoff`` runs, and those run beside it, are given
 in the following table. None has been timed on its own. Their OpenROAD
 sessions run at ``NUM_CORES`` threads.
 
-==========================  ==================================================================
-Target                      Action
-==========================  ==================================================================
-``handoff``                 ``gds`` (``HANDOFF_FLOW``), then ``handoff-views``
-``handoff-views``           the views, the read-back, the reports, the manifest and the
-                            notes check, in that order
-``handoff-gds``             copies the final GDS
-``handoff-netlist``         netlist
-``handoff-lef``             LEF abstract
-``handoff-spef``            SPEF of each corner
-``handoff-lib``             Liberty views of each mode and corner
-``handoff-seq``             copies of the sequential libraries without the clock-gate arc
-                            condition, for shift-mode sessions
-``handoff-sdc``             SDC of each mode
-``handoff-check``           the views against the netlist, by their text
-``handoff-readback``        each view read by the tool that the top level uses
-``handoff-readback-sdc``    one mode's SDC on the netlist with each corner's SPEF
-``handoff-reports``         ``handoff-power``, ``handoff-gated``, ``handoff-compare``,
-                            ``handoff-ir`` and ``handoff-spares``
-``handoff-power``           three-load power report
-``handoff-gated``           gated-flop report
-``handoff-spares``          spare-cell report
-``handoff-compare``         Liberty models against the derated flat block, both modes
-``handoff-ir``              static drop report from the sign-off run's report.json
-``handoff-manifest``        MANIFEST.txt
-``handoff-notes-check``     the integration notes' generated tables against the reports
-``handoff-notes``           writes those tables into the integration notes
-``handoff-excerpts``        short power and gated-flop excerpts for runs/
-``handoff-check-fails``     the text check fails on each broken view of tests/cases/
-``handoff-compare-fails``   the compare fails on views without derates and on moved views
-``handoff-notes-fails``     the notes check and the drop report fail on their bad cases
-==========================  ==================================================================
+===============================  ==================================================================
+Target                           Action
+===============================  ==================================================================
+``handoff``                      ``gds`` (``HANDOFF_FLOW``), then ``handoff-views``
+``handoff-views``                the views, the read-back, the reports, the manifest and the
+                                 notes check, in that order
+``handoff-gds``                  copies the final GDS
+``handoff-netlist``              netlist
+``handoff-lef``                  LEF abstract
+``handoff-spef``                 SPEF of each corner
+``handoff-lib``                  Liberty views of each mode and corner
+``handoff-seq``                  copies of the sequential libraries without the clock-gate arc
+                                 condition, for shift-mode sessions
+``handoff-sdc``                  SDC of each mode
+``handoff-check``                the views against the netlist, by their text
+``handoff-readback``             each view read by the tool that the top level uses
+``handoff-readback-sdc``         one mode's SDC on the netlist with each corner's SPEF
+``handoff-supply-pins``          the abstract's supply pins against the database's, by net and
+                                 layer, and every supply shape inside a pin or an obstruction
+``handoff-reports``              ``handoff-power``, ``handoff-gated``, ``handoff-compare``,
+                                 ``handoff-ir`` and ``handoff-spares``
+``handoff-power``                three-load power report
+``handoff-gated``                gated-flop report
+``handoff-spares``               spare-cell report
+``handoff-compare``              Liberty models against the derated flat block, both modes
+``handoff-ir``                   static drop report from the sign-off run's report.json
+``handoff-manifest``             MANIFEST.txt
+``handoff-notes-check``          the integration notes' generated tables against the reports
+``handoff-notes``                writes those tables into the integration notes
+``handoff-excerpts``             short power and gated-flop excerpts for runs/
+``handoff-check-fails``          the text check fails on each broken view of tests/cases/
+``handoff-compare-fails``        the compare fails on views without derates and on moved views
+``handoff-notes-fails``          the notes check and the drop report fail on their bad cases
+``handoff-supply-pins-fails``    the supply-pin comparison fails on an abstract that lost a pin
+                                 shape
+===============================  ==================================================================
 
 7. Metal-only ECO
 =================
@@ -489,11 +496,15 @@ table.
 ==========================  ======================================================  ============================
 Target                      Run                                                     Time
 ==========================  ======================================================  ============================
+``eco-metal``               run 29's final database, ``NUM_CORES=4`` (record 19,    6 min 58 s, 52 s of it
+                            section 5)                                              routing
 ``eco-metal``               run 28's final database, ``NUM_CORES=4`` (record 18,    8 min 21 s, 67 s of it
                             section 9)                                              routing
-``signoff-eco``             the same, 6 jobs (``SIGNOFF_JOBS``)                      20 min 51 s
+``signoff-eco``             run 29's, 6 jobs (``SIGNOFF_JOBS``)                      19 min 54 s
+``signoff-eco``             run 28's, 6 jobs                                        20 min 51 s
 ``eco-metal-variant``       the variant's steps, called by ``eco-metal``
-``eco-metal-selftest``      the wire comparison sees a changed wire                 not timed, 1 thread
+``eco-metal-selftest``      the wire comparison and the clock clearance fail on     not timed, 1 thread
+                            their bad cases
 ==========================  ======================================================  ============================
 
 8. Reports

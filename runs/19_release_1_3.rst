@@ -422,12 +422,36 @@ were brought to run 29 (the hand-off's source, hold inside the block, the
 crossings, the read-back in both modes, the scan chains). ``make
 clock-crossings`` on the same build gave the same figures as run 28:
 +18.0 ps of hold at FF from core_clk to cfg_clk and +12.3 ps from cfg_clk
-to core_clk, in both modes. NOTES_CHECK
+to core_clk, in both modes. ``make handoff-notes-check`` then passed on
+the checkout of 6910a27, where the notes are committed:
+
+::
+
+  PASS notes: 12 generated tables of doc/integration.rst equal the hand-off of commit d9aab1b
+
+On the same hand-off, ``make handoff-notes-fails`` saw all five bad
+cases fail (the new notes_bad_supply among them, on a read-back report
+whose VSS pins differ), and ``make handoff-supply-pins-fails`` saw the
+lost pin shape.
 
 runs/handoff_power.txt and runs/handoff_gated.txt are ``make
 handoff-excerpts`` of this hand-off.
 
-RELEASE_RESULT
+``signoff run signoff/iseran_fec.toml --release -j 8 --out
+build/signoff/release`` on a checkout of d9aab1b, on the same build,
+beside the second hand-off and CI, ended as follows in 16 min 41 s:
+
+::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS iseran_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its other groups passed as in section 2.
+
+CI (.ci/run) passed on a clean clone of 6910a27 with an empty home
+folder in 12 min 15 s (exit 0), beside the release run; ``make ci`` now
+runs ``make eco-metal-selftest`` too. The later commits change documents
+only.
 
 11. Next
 ========

@@ -75,7 +75,7 @@ move. "sign-off (bench)" is that group of the run's sign-off run.
 | Control outputs known after reset | none unknown | none unknown | same | run 29 final netlist, make check-xprop | met |
 | DRC, LVS, routing | clean | DRC 3 of 3, LVS 7 of 7, routing 5 of 5 | same | run 29 sign-off | met |
 | Sign-off | SIGNOFF PASS from one clean `make signoff` | SIGNOFF PASS, 28 groups, every project check passing | same | run 29: `make signoff` from an empty build folder | met |
-| Release run | nothing open | RELEASE_CELL | SIGNOFF PASS, record 23 of 23 | run 29: `signoff run --release` on the same build | met |
+| Release run | nothing open | SIGNOFF PASS, 29 groups, record 23 of 23 | same | run 29: `signoff run --release` on the same build | met |
 | Clean `make signoff`, run time | about 4 hours (closure) | 2 h 22 min at 12 threads, 1 h 58 min to GDS | 2 h 13 min at 12 threads | run 29 | met on this machine |
 
 ## Status
