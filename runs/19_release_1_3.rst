@@ -24,8 +24,9 @@ instances of run 29's 3_place.odb stand where run 28's stand, the logs
 of global route differ only in the router's count of M9 shapes (8,854
 against 8,840), and detailed route went through the same violation
 counts (11,019 at the end of the first iteration, 0 after the seventh). Every
-timing, power, cell and area figure of run 29 equals run 28's. Only the
-static drop moved.
+timing, power, cell and area figure of run 29 equals run 28's, the die is
+the same, and the 2,945 signal pins of the final DEF are run 28's, shape
+for shape. Only the supply pins and the static drop moved.
 
 The same build then gave the metal-only ECO and its sign-off (``make
 eco-metal``, ``make signoff-eco``, section 5), the hand-off views (``make
