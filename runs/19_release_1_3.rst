@@ -457,11 +457,20 @@ only.
 11. Next
 ========
 
-- Static drop: a VSS strap near each end of the rails of the middle and
-  east columns, or via stacks from the mesh straps over the SRAM halos
-  down to the row ends, would bring VSS toward VDD's 0.78%. It changes
-  the rows' placement and needs a routed run to judge, since sign-off's
-  ir check needs extracted wires.
+- Static drop: a VSS strap near each end of the rails of the columns.
+  A trial after the release (run 30, not released) added five VSS straps
+  to the rails grid, at x = 55.6, 93.0, 130.7, 168.2 and 185.2 um, and
+  ran the flow from placement to detailed route at 12 threads in 1 h 19
+  min. Straps placed within about 0.9 um of a mesh strap were not made
+  by pdngen, without a message, so three had to move 0.7 um inward.
+  Global route had no overflow (usage 33.82% against 33.62%) with 186
+  hold cells at global route against 170, and detailed route ended with
+  0 violations. Sign-off's ir check on its routed database, once
+  global_connect had tied the repair buffers (``signoff run ... --only
+  ir -D final=5_route_gc``), read VSS 0.72% (4.55 mV) and VDD 0.76%
+  (4.79 mV), against run 29's 1.31% and 0.78%. Its timing, hold cells
+  and power after the ECO stage were not judged, nor its DRC. It is the
+  grid change to take into the next release with a clean run.
 - host_in: the fourth attempt, the stage-1 gates on an early tap of their
   own, judged at the tree stage against its 644 hold cells.
 - The ECO stage's leakage swaps keep 40 ps at SS in the flow's own timing;
