@@ -68,7 +68,9 @@ module fec_regs #(
 
   localparam logic [31:0]  ID_VALUE      = 32'h4645_4301;
   localparam logic [31:0]  CAPABILITY    = {10'd0, 2'd2, 4'd14, 4'd4, 4'd4, 8'(REBUILD_LANES)};
-  localparam logic [15:0]  TIMEOUT_RESET = 16'h1000;
+  // RX waits 512 cycles longer, for the parity of a block that timed out
+  localparam logic [15:0]  TX_TIMEOUT_RESET = 16'h1000;
+  localparam logic [15:0]  RX_TIMEOUT_RESET = 16'h1200;
 
   // alpha^j for j = 0 to 13, entry 0 in the low byte
   localparam logic [111:0] DEFAULT_TABLE = 112'h87CD_E874_3A1D_8040_2010_0804_0201;
@@ -98,6 +100,23 @@ module fec_regs #(
       return RESP_OKAY;
     end
   endfunction
+
+  // ==========================================================================
+  // Resets across the domains
+  // ==========================================================================
+
+  // Each domain sees the other's reset only through a flop of its own clock,
+  // so that every register it reaches takes one value of it at an edge
+  logic core_in_reset_q;
+  logic cfg_running_q;
+
+  always_ff @(posedge cfg_clk) begin
+    core_in_reset_q <= ~core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    cfg_running_q <= cfg_rst_n;
+  end
 
   // ==========================================================================
   // Write channel, cfg_clk
@@ -184,7 +203,7 @@ module fec_regs #(
     if (!cfg_rst_n) begin
       axil_bresp <= RESP_OKAY;
     end else if (perform) begin
-      axil_bresp <= response(write_address, ~core_rst_n, refused);
+      axil_bresp <= response(write_address, core_in_reset_q, refused);
     end
   end
 
@@ -223,7 +242,7 @@ module fec_regs #(
 
     always_ff @(posedge timeout_clk) begin
       if (!cfg_rst_n) begin
-        timeout_q <= TIMEOUT_RESET;
+        timeout_q <= (d == 0) ? TX_TIMEOUT_RESET : RX_TIMEOUT_RESET;
       end else begin
         for (int b = 0; b < 2; b++) begin
           if (write_strb[b]) begin
@@ -320,9 +339,15 @@ module fec_regs #(
 
   logic [1:0]   load_pending;
   logic [1:0]   current;
+  logic         initialize;
   logic [111:0] copy [2][2];
   logic [1:0]   in_use [2];
   logic [1:0]   target;
+
+  // The copies and their meaning outlast a reset of either domain alone,
+  // because the far end of the link still relies on them. Only both resets
+  // together bring back the default table.
+  assign initialize = ~core_rst_n & ~cfg_running_q;
 
   assign in_use[0] = tx_coef_in_use;
   assign in_use[1] = rx_coef_in_use;
@@ -339,9 +364,9 @@ module fec_regs #(
     // cfg cycles apart. Each rising edge is therefore one commit.
     assign request = commit_pulse[d] & ~seen_q;
 
-    // A cfg reset drops a load that has not happened yet, and the copies
-    // keep the last table loaded
-    assign wanted = (pending_q | request) & cfg_rst_n;
+    // A cfg reset drops a load that has not happened yet. During a core
+    // reset no block uses a copy, so a pending load takes place at once.
+    assign wanted = (pending_q | request) & cfg_running_q;
 
     // TX loads the copy that is not current and then uses it. RX loads the
     // copy named by the commit, and current_q records it for STATUS.
@@ -353,7 +378,7 @@ module fec_regs #(
     end
 
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
+      if (initialize) begin
         pending_q <= 1'b0;
         current_q <= 1'b0;
       end else begin
@@ -367,14 +392,13 @@ module fec_regs #(
     assign load_pending[d] = pending_q;
     assign current[d]      = current_q;
 
-    // Both copies follow the committed table while the core is in reset
     for (genvar c = 0; c < 2; c++) begin : g_copy
       logic         copy_clk;
       logic [111:0] copy_q;
 
       fec_clock_gate u_copy_gate (
         .clk         (core_clk),
-        .enable      (~core_rst_n | (load & (target[d] == 1'(c)))),
+        .enable      (initialize | (load & (target[d] == 1'(c)))),
         .test_enable (scan_en),
         .gated_clk   (copy_clk)
       );
@@ -485,7 +509,7 @@ module fec_regs #(
 
   // Core-domain values are sampled straight into cfg flops. The clocks are
   // synchronous and these paths are timed over one core period.
-  assign status = {26'd0, current[1], current[0], 1'b0, ~core_rst_n, busy};
+  assign status = {26'd0, current[1], current[0], 1'b0, core_in_reset_q, busy};
 
   always_comb begin
     read_value = 32'd0;
@@ -535,11 +559,11 @@ module fec_regs #(
     if (!cfg_rst_n) begin
       axil_rresp <= RESP_OKAY;
     end else begin
-      axil_rresp <= response(read_address, ~core_rst_n, 1'b0);
+      axil_rresp <= response(read_address, core_in_reset_q, 1'b0);
     end
     if (!cfg_rst_n) begin
       axil_rdata <= 32'd0;
-    end else if (response(read_address, ~core_rst_n, 1'b0) == RESP_OKAY) begin
+    end else if (response(read_address, core_in_reset_q, 1'b0) == RESP_OKAY) begin
       axil_rdata <= read_value;
     end else begin
       axil_rdata <= 32'd0;

@@ -126,6 +126,8 @@ module fec_rx_tracker (
 
   logic [3:0] free_map;
   logic [3:0] live;
+  logic [3:0] parity_all;
+  logic [3:0] parity_some;
   logic [3:0] closing;
   logic [3:0] expired_open;
 
@@ -133,6 +135,8 @@ module fec_rx_tracker (
     assign free_map[i]             = (state[i] == FREE);
     assign occupied[i]             = ~free_map[i];
     assign live[i]                 = (state[i] == OPEN) & ~expired[i];
+    assign parity_all[i]           = live[i] & p_received[i] & (q_received[i] | (rows[i] != 2'd2));
+    assign parity_some[i]          = live[i] & (p_received[i] | q_received[i]);
     assign closing[i]              = (state[i] == CLOSING);
     assign expired_open[i]         = (state[i] == OPEN) & expired[i];
     assign context_ids[16*i +: 16] = block_id[i];
@@ -277,8 +281,19 @@ module fec_rx_tracker (
   logic        complete_hit;
   logic        complete_new;
 
+  // A block whose parity has arrived was finished by the sender and can wait
+  // no longer for data, so it goes before a block that is still arriving
+  always_comb begin
+    if (|parity_all) begin
+      evict_pick = oldest_of(parity_all, older);
+    end else if (|parity_some) begin
+      evict_pick = oldest_of(parity_some, older);
+    end else begin
+      evict_pick = oldest_of(live, older);
+    end
+  end
+
   assign allocate   = lowest_of(free_map);
-  assign evict_pick = oldest_of(live, older);
 
   assign open_new   = lookup & is_new & free_any;
   assign open_hit   = lookup & is_open;
