@@ -305,8 +305,14 @@ An RX block closes on the first of the following events:
 
 - all k data fragments have arrived (complete, nothing to rebuild),
 - its timer expires (timeout),
-- a new block needs a context while four are open, which closes the oldest
+- a new block needs a context while four are open, which closes one of them
   (eviction).
+
+The evicted block is the oldest open block that has received all its parity
+rows. When no open block has, it is the oldest that has received P or Q, and
+otherwise the oldest open block. A block whose parity has arrived has been
+finished by the sender, so it is closed before a block that is still
+arriving.
 
 On a timeout or an eviction the missing data fragments are rebuilt when the
 following holds, and the block is counted as unrecoverable otherwise:
@@ -333,7 +339,7 @@ boundary while no context is free or a context is being freed, so that the
 waiting tag can be classified before its first beat is folded.
 
 When a new block finds all four contexts open, its first beat is accepted and
-forwarded at once, ``rx_in_tready`` then stays low while the oldest block is
+forwarded at once, ``rx_in_tready`` then stays low while the evicted block is
 closed, decoded and rebuilt, and the accepted beat is folded into the freed
 context afterwards.
 
@@ -415,6 +421,19 @@ cycle, TX_TIMEOUT + 3 cycles after that acceptance, and is held until
 ``tx_out_tready`` takes it. Otherwise the parity waits behind the beats and
 parity fragments that are ahead of it.
 
+A block that the TX timer closes is rebuilt at the receiving end when its
+parity arrives before the RX block expires. Let D be the number of cycles by
+which the first beat of P is accepted on ``rx_in`` later than TX_TIMEOUT + 3
+cycles after the block's index 0 was accepted there. D is at most 0 when the
+TX path is quiet and the link delays parity no more than data, because index
+0 spends at least 3 cycles in the TX path. Both parity rows of up to 32 beats
+then arrive in time when RX_TIMEOUT of the receiving end is at least
+TX_TIMEOUT of the sending end plus 67 + D. Software that writes either
+timeout keeps this relation, with D the largest extra delay of parity that the
+link, the MAC buffer and the traffic on ``tx_out`` can cause, and writes 0 to
+RX_TIMEOUT when the sending end's TX_TIMEOUT is 0. The reset values, 0x1000
+for TX_TIMEOUT and 0x1200 for RX_TIMEOUT, allow D up to 445 cycles.
+
 4.5 History window
 ------------------
 
@@ -479,7 +498,7 @@ Offset  Name                      Type     Reset               Contents
 0x008   CONTROL                   WO       0x0                 [0] TX_COMMIT, [1] RX_COMMIT, write 1 to commit; [2] RX_COPY, the RX copy that an RX commit of the same write loads
 0x00C   STATUS                    RO       0x0                 [0] TX busy, [1] RX busy, [2] core domain in reset, [4] TX current copy, [5] RX copy last loaded
 0x010   TX_TIMEOUT                RW       0x1000              [15:0] TX block timeout in core_clk cycles, 0 disables
-0x014   RX_TIMEOUT                RW       0x1000              [15:0] RX block timeout in core_clk cycles, 0 disables
+0x014   RX_TIMEOUT                RW       0x1200              [15:0] RX block timeout in core_clk cycles, 0 disables
 0x020   TX_COEF_SHADOW0..3        RW       see 5.3             TX coefficients, byte b of word w is c_(4w+b)
 0x030   RX_COEF_SHADOW0..3        RW       see 5.3             RX coefficients, same layout
 0x040   TX_COEF_COMMITTED0..3 RO  see 5.3  TX committed table
@@ -567,9 +586,12 @@ A core reset alone does the following:
   release,
 - every open block, queued parity and rebuild, and every beat in flight is
   dropped, and the counters clear,
-- both core copies of each table are loaded from the committed table, TX
-  copy 0 becomes current, STATUS bit 5 reads 0, and a pending load is
-  dropped, so both busy bits read 0,
+- the core copies of each table, the TX current copy (STATUS bit 4) and the
+  RX copy last loaded (STATUS bit 5) are kept, because the far end of a link
+  relies on them. No block uses a copy during the reset, so a pending load
+  takes place by the second ``core_clk`` edge after the assertion, and a
+  commit written during the reset loads as section 7.3 gives for a free
+  target. Busy then reads 0 and the target copy holds the committed table,
 - after the release, each stream input drops beats until the first beat with
   flag 29 set, because the neighbors were not reset and may be in
   mid-fragment. ``tready`` stays high during the drop, so the dropped beats
@@ -597,6 +619,21 @@ A cfg reset alone does the following:
   so open and later blocks use the last committed tables until software
   commits again. A commit whose load is still pending is dropped, and both
   busy bits read 0 after the release.
+
+While both domains are in reset at once, both core copies of each table are
+loaded from the committed table, which then holds the default, TX copy 0
+becomes current, STATUS bit 5 reads 0 and no load is pending. This is the
+state after power-up, for which both resets are asserted together.
+
+Each domain sees the other's reset through a flop of its own clock. A cfg
+reset takes effect in the core domain at the second ``core_clk`` edge after
+its assertion. A load can still take place at the first edge, with the
+committed table of before the reset, and none takes place after it until the
+cfg reset has ended. A core reset takes effect in the cfg domain at the
+second ``cfg_clk`` edge after its assertion. A response registered at that
+edge or later, up to and including the first ``cfg_clk`` edge after the core
+reset has ended, answers SLVERR for a core-domain register, and STATUS bit 2
+reads 1 in it.
 
 Each reset ends inside the block on the second rising edge of its clock
 after the pin rises, when its synchronizer releases. The ready signals of

@@ -227,7 +227,12 @@ its k data fragments have arrived, when its timer expires, or when a fifth
 block arrives while four are open. A TX block opens only on fragment index 0,
 and its parity tag carries the number of data fragments actually coded. An
 RX block closes when all k data fragments have arrived, when its timer
-expires, or when a new block needs a slot and it is the oldest open block.
+expires, or when a new block needs a slot. That evicts a block whose parity
+has arrived where there is one, since its sender has finished it, and the
+oldest open block otherwise (section 4.3 of the interface datasheet gives
+the order). The RX timeout resets 512 cycles longer than the TX timeout, so
+that the parity of a block closed by the TX timer reaches the receiver
+before its RX block expires.
 
 History. Both trackers keep a closed-ID history of the 64 IDs from H-63 to H,
 where H is the highest ID opened and is itself included. The parity that
@@ -254,7 +259,7 @@ at one beat per cycle. A fragment with index 0 that breaks the promise might
 have been accepted without its classification, so it is never coded and
 leaves with rows 0 and flag 26. On RX, a first beat that finds no free slot
 is forwarded at once and also held in a 322-bit fold register.
-``rx_in_tready`` stays low while the oldest block is decoded and rebuilt,
+``rx_in_tready`` stays low while the evicted block is decoded and rebuilt,
 and the held beat is folded afterwards. These stalls occur only with four
 blocks open and do not count against the latency, because the beats behind
 them have not been accepted.
@@ -319,9 +324,13 @@ block is coded and solved with one table from start to end.
 
 A reset of one domain alone has the effects given in section 6 of the
 interface datasheet. In short, a core reset empties every open block, drops
-beats in flight and keeps the configuration, and a cfg reset returns the
-registers and tables to their defaults while open and later blocks keep the
-last committed table. No port accepts a transfer while the logic behind it
+beats in flight and keeps the configuration and the core copies with their
+copy numbers, since the far end of a link still relies on them. A cfg reset
+returns the registers and tables to their defaults while open and later
+blocks keep the last committed table. Only both resets together bring the
+copies back to the default table. Each domain reads the other's reset
+through a flop of its own clock, so that every register it reaches takes
+one value of that reset at an edge. No port accepts a transfer while the logic behind it
 is in reset. The host-write bus has no ready, so the NIC must not write while
 the core domain is in reset, and ``host_out_valid`` is low then.
 

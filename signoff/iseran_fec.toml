@@ -59,7 +59,7 @@ reason = "the chains are stitched after global placement; the RTL ties scan_out 
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through the two-flop synchronizer of each domain"
+reason = "asserted asynchronously and released through the two-flop synchronizer of each domain; the other domain reads a synchronizer's output only through one flop of its own clock (core_in_reset_q on cfg_clk, cfg_running_q on core_clk), which takes the asynchronous assertion at one edge, so that every register behind it sees one value of the reset"
 
 [[crossing]]
 scheme = "other"
