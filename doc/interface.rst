@@ -129,7 +129,8 @@ Bits     Field   Meaning
 =======  ======  ============================================================
 
 Block IDs are compared in 16-bit serial arithmetic. ID ``a`` is newer than
-``b`` when ``(a - b) mod 65536`` lies from 1 to 32767.
+``b`` when ``(a - b) mod 65536`` lies from 1 to 32767. An ID exactly 32768
+from H counts as older than the history window (section 4.5).
 
 A tag is coded when rows is 1 or 2, count is 1 to 14, and index is either
 below count, 14, or 15 with rows 2. Any other tag is uncoded. Fragments with
@@ -224,6 +225,13 @@ A TX block closes on the first of the following events:
 - a fifth block opens while four are open, which closes the oldest open
   block (eviction).
 
+The eviction takes place once the waiting tag has been classified, before
+the new block's first beat is accepted, and the evicted block's parity
+leaves first. If the oldest block's timer expires before then, that block
+closes by timeout. Whether a load that waits only for the evicted block
+takes place before or after the new block's first beat is free, and flag 30
+shows which copy the new block uses (section 7.3).
+
 On close, the block's parity is queued. Parity fragments leave in the order
 the blocks closed, P first and Q second when h is 2. A block filled in the
 cycle before another block times out or is evicted counts as closed first.
@@ -235,9 +243,10 @@ eviction.
 
 ``tx_in_tready`` is low while parity is sent, and rises again two cycles
 before the last parity beat, so that a waiting data fragment follows the
-parity without a gap through the three-cycle data path. The sustained rate
-is one ``tx_out`` beat per cycle, parity included, when ``tx_out_tready``
-stays high.
+parity without a gap through the three-cycle data path. For fragments with
+even beat counts the sustained rate is one ``tx_out`` beat per cycle, parity
+included, when ``tx_out_tready`` stays high. When a block's last data
+fragment has an odd beat count, ``tx_out`` is idle for one cycle before P.
 
 ``tx_in_tready`` is also low in the following cases:
 
@@ -303,7 +312,10 @@ the sender coded only that many fragments. For data fragment j the block adds ``
 
 An RX block closes on the first of the following events:
 
-- all k data fragments have arrived (complete, nothing to rebuild),
+- all k data fragments have arrived (complete, nothing to rebuild). The
+  block closes when the first beat of its last missing data fragment is
+  accepted, so a timer that expires while that fragment arrives does not
+  close it,
 - its timer expires (timeout),
 - a new block needs a context while four are open, which closes one of them
   (eviction).
@@ -334,14 +346,19 @@ cycles, and 32 cycles at 32 lanes.
 A rebuild pass starts only at a fragment boundary of ``rx_in``. ``rx_in_tready``
 is low from its start until its last rebuilt beat has been read from the
 banks. ``rx_in_tready`` is also low for one cycle after the last beat of a
-fragment with an odd beat count, as on TX, and for one cycle at a fragment
-boundary while no context is free or a context is being freed, so that the
-waiting tag can be classified before its first beat is folded.
+fragment with an odd beat count, as on TX. It is low as well in the cycle
+after the first beat of a coded fragment whose ID holds no context (a new
+block, or a late fragment of a freed block) when no context is free, or when
+one is free and the beat accepted just before was also the first beat of a
+coded fragment, so that the tag is classified before the next beat is
+folded.
 
 When a new block finds all four contexts open, its first beat is accepted and
 forwarded at once, ``rx_in_tready`` then stays low while the evicted block is
 closed, decoded and rebuilt, and the accepted beat is folded into the freed
-context afterwards.
+context afterwards. When every context is taken but one of them holds a
+closed block that is still decoding, nothing is evicted. The new block's
+first beat is then accepted and held until that decode frees its context.
 
 The stall that one decode causes depends on how it starts. With
 ``REBUILD_LANES`` at 16, a block with m missing fragments (1 or 2) whose
@@ -358,6 +375,8 @@ timeout, the fragment before the stall folded       2Lm + 6         70          
 eviction, from the cycle after the held first beat  2Lm + 13        77             141
 ==================================================  ==============  =============  =============
 
+With L = 1 and m = 2 each figure is one cycle more.
+
 The table holds when the MAC offers a beat in every cycle, which is the case
 that sizes its buffer. A timeout stall then begins in the cycle after the
 ``tlast`` beat of the fragment in progress when the solver has finished.
@@ -365,12 +384,15 @@ Decodes are taken one at a time, and between two of them ``rx_in`` accepts
 at least the beat that was waiting, and the rest of its fragment when the
 next decode finds the input in mid-fragment.
 
-The worst case at the MAC is four blocks that each miss two 32-beat data
-fragments and close one after the other by eviction, as four new blocks
-arrive. ``rx_in_tready`` is then low for 4 x 141 = 564 cycles, and at most the
-rest of the new fragments is accepted in between. A MAC that delivers one
-beat per cycle and cannot pause therefore needs a buffer of 565 beats in
-front of ``rx_in``, the beat presented on the port included. Each cycle in
+A burst of four blocks that each miss two 32-beat data fragments and close
+one after the other by eviction, as four new blocks arrive, holds
+``rx_in_tready`` low for 4 x 141 = 564 cycles, and at most the rest of the new
+fragments is accepted in between. Starting from an empty buffer, a MAC that
+delivers one beat per cycle and cannot pause holds such a burst in 565 beats
+in front of ``rx_in``, the beat presented on the port included. Each further
+block with two losses that is decoded before the buffer has drained adds
+about 64 beats, so no fixed buffer covers every loss pattern. The MAC sizes
+its buffer for the longest loss burst that it must carry without dropping. Each cycle in
 which ``rx_rebuild_tready`` is low during a pass adds at most one cycle to the
 stall, and at most one beat to this buffer. The buffer drains at the spare rate of
 the link, about 7.7 beats per block of 320 beats without loss (section 10.7
@@ -404,8 +426,11 @@ less than an eviction, which raises that limit slightly.
 ----------
 
 Each open block has a timer that counts ``core_clk`` cycles from the cycle
-the block opened. It expires when it reaches the value of TX_TIMEOUT or
-RX_TIMEOUT. A value of 0 disables timeouts. A block opens in the cycle in
+the block opened. It expires when it reaches or has passed the value of
+TX_TIMEOUT or RX_TIMEOUT, so a timeout written below a running timer expires
+the block at once. A value of 0 disables timeouts. A new TX_TIMEOUT or
+RX_TIMEOUT applies to every open block within two ``core_clk`` cycles of the
+edge at which ``axil_bvalid`` of its write rises. A block opens in the cycle in
 which its first beat is accepted. This holds also for an RX first beat that
 is held while an evicted block is decoded (section 4.3), so the cycles of
 the hold count towards the new block's timeout.
@@ -444,7 +469,8 @@ block. After that H moves only when a block opens with an ID newer than H,
 and it then takes that ID. A fragment that opens no block, such as a TX
 fragment of an unknown ID with an index other than 0 or an index 0 after
 flag 28 (section 4.2), leaves H where it is. An ID older than ``H - 63`` is
-late.
+late, and so is an ID exactly 32768 from H. The fragments of an open block
+stay open on RX and coded on TX whatever H has become.
 
 4.6 Host-write bus
 ------------------
@@ -475,7 +501,7 @@ write to a read-only register                                OKAY      (ignored)
 write to the shadow table of a busy direction, or to         SLVERR
 CONTROL with the commit bit of a busy direction set
 core-domain register (0x100 and above) while core in reset   SLVERR    0
-unmapped or unaligned address                                DECERR    0
+unmapped or unaligned address, also during a core reset      DECERR    0
 ===========================================================  ========  ==========
 
 A write answered with SLVERR changes no register. A CONTROL write that sets
@@ -497,8 +523,8 @@ Offset  Name                      Type     Reset               Contents
 0x004   CAPABILITY                RO       see text            [7:0] REBUILD_LANES, [11:8] TX contexts (4), [15:12] RX contexts (4), [19:16] data fragments (14), [21:20] parity rows (2)
 0x008   CONTROL                   WO       0x0                 [0] TX_COMMIT, [1] RX_COMMIT, write 1 to commit; [2] RX_COPY, the RX copy that an RX commit of the same write loads
 0x00C   STATUS                    RO       0x0                 [0] TX busy, [1] RX busy, [2] core domain in reset, [4] TX current copy, [5] RX copy last loaded
-0x010   TX_TIMEOUT                RW       0x1000              [15:0] TX block timeout in core_clk cycles, 0 disables
-0x014   RX_TIMEOUT                RW       0x1200              [15:0] RX block timeout in core_clk cycles, 0 disables
+0x010   TX_TIMEOUT                RW       0x1000              [15:0] TX block timeout in core_clk cycles, 0 disables, bits 31:16 read 0 and ignore writes
+0x014   RX_TIMEOUT                RW       0x1200              [15:0] RX block timeout in core_clk cycles, 0 disables, bits 31:16 read 0 and ignore writes
 0x020   TX_COEF_SHADOW0..3        RW       see 5.3             TX coefficients, byte b of word w is c_(4w+b)
 0x030   RX_COEF_SHADOW0..3        RW       see 5.3             RX coefficients, same layout
 0x040   TX_COEF_COMMITTED0..3 RO  see 5.3  TX committed table
@@ -524,7 +550,10 @@ Offset  Name                      Type     Reset               Contents
 
 Bytes 2 and 3 of word 3 of each coefficient table read 0 and ignore writes.
 A counter that is counted by both a close and a fragment event in one cycle
-counts both.
+counts both. Each counter counts its event no earlier than the event and no
+later than 16 ``core_clk`` cycles after the end of the beat or fragment that
+it counts, of the block's parity readout (TX closes and TX_PARITY_SENT) or of
+the block's decode (RX closes, RX_REBUILT and RX_UNRECOVERABLE).
 
 5.3 Coefficient tables
 ----------------------
@@ -551,7 +580,12 @@ changes its table in the following order:
 
 1. The receiving end writes the new table into its RX shadow table and
    commits it with RX_COPY set to t, the copy that the sending end will load
-   next (the copy that is not current on its TX side).
+   next (the copy that is not current on its TX side). This step begins only
+   when every block that the sending end coded with copy t has reached the
+   receiving end. That is at least TX_TIMEOUT cycles (not 0 during a change)
+   after the sending end's TX busy bit read 0 at the end of the previous
+   change, plus the time that its queued parity takes to leave and the
+   longest delay of the link and the MAC buffer.
 2. The receiving end waits until its RX busy bit reads 0. RX blocks that
    still use copy t, from the last time the sender used it, close first.
 3. The sending end writes the same table into its TX shadow table and
@@ -560,7 +594,8 @@ changes its table in the following order:
 
 Busy reads 1 from the cfg_clk cycle that begins at the edge at which
 ``axil_bvalid`` of the commit write rises. It stays 1 for at least that
-cycle, and until the load has taken place. Whether a write is refused is
+cycle, and until the load has taken place. It reads 0 from the first
+``cfg_clk`` edge after both the load and the end of that first busy cycle. Whether a write is refused is
 decided on the same busy state as a STATUS read, so a write is answered
 SLVERR exactly when a read of STATUS whose ``axil_rvalid`` rose at the same
 edge as the write's ``axil_bvalid`` would return busy. Section 7.3 gives the
@@ -637,8 +672,8 @@ reads 1 in it.
 
 Each reset ends inside the block on the second rising edge of its clock
 after the pin rises, when its synchronizer releases. The ready signals of
-that domain rise in the same cycle, and an access or a beat offered in that
-first cycle is served normally. The host bus has no ready, so the NIC must
+that domain are high from that edge on, so the first access or beat is taken
+at the third rising edge after the pin rises. The host bus has no ready, so the NIC must
 not write on it before the core reset has ended (STATUS bit 2 reads 0).
 
 7. Ordering and contention
@@ -687,7 +722,9 @@ when its decode ends (its last rebuilt beat read from the banks, or the
 block counted as unrecoverable). An RX first beat with a coded tag and flag
 30 naming the target also holds the load back in the cycle in which it is
 classified, the cycle after its acceptance. A block therefore never sees its
-copy change while it uses it.
+copy change while it uses it. When only a TX block that a new block evicts
+uses the target, whether the load takes place before or after the new
+block's first beat is free, and flag 30 shows which copy the new block uses.
 
 While the load waits, the direction stays busy, and writes to its shadow
 table and commit bit are refused with SLVERR and change nothing. Software

@@ -186,7 +186,8 @@ registered. During T1 the read data is masked by the written-beat map, XORed
 with the registered term and written back at the end of T1. The data beat
 passes T0, T1 and T2 to the output register, which takes either a forwarded
 beat or a parity beat. Parity readout starts early enough to leave no bubble
-between data and parity.
+between data and parity, except one idle cycle before P when the last data
+fragment has an odd beat count.
 
 RX path. The same shape runs from the east edge to the west edge. The tracker
 classifies each fragment on its first beat as new, open, duplicate or late,
@@ -280,7 +281,8 @@ Table changes across a link. The two ends of a link are programmed
 separately, so each coded fragment on ``tx_out`` names in flag 30 the TX core
 copy that coded its block, and the receiving block takes that copy number
 from its opening fragment. The receiver loads the new table into the RX copy
-that the sender will switch to before the sender commits, and a direction
+that the sender will switch to before the sender commits, once every block
+that the sender coded with that copy has arrived, and a direction
 refuses further table writes while its load waits for open blocks
 (section 5.3 of the interface datasheet).
 
@@ -669,12 +671,15 @@ by a simulation of the RTL (68, 70 and 77 cycles for L = 32 and m = 1, and
 
 Decodes run one at a time, and between two of them the input takes at least
 the waiting beat and the rest of its fragment, so the input cannot catch up
-while a burst lasts. The worst burst is four blocks that each miss two data
-fragments and close by eviction one after the other, which holds
-``rx_in_tready`` low for 4 x 141 = 564 cycles. A MAC that delivers one beat
-per cycle needs 565 beats of buffer, the beat on the port included (section
+while a burst lasts. A burst of four blocks that each miss two data
+fragments and close by eviction one after the other holds ``rx_in_tready``
+low for 4 x 141 = 564 cycles. From an empty buffer, a MAC that delivers one
+beat per cycle holds it in 565 beats, the beat on the port included (section
 4.3 of the interface datasheet). The 7.7 spare cycles per block then drain
-it in about 73 blocks without loss. Every cycle in which DMA holds
+it in about 73 blocks without loss. Each further block with two losses that
+closes before the buffer has drained adds about 64 beats, so no fixed buffer
+covers every loss pattern, and the MAC sizes its buffer for the longest loss
+burst that it must carry without dropping. Every cycle in which DMA holds
 ``rx_rebuild_tready`` low during a pass adds at most one cycle, because at 16
 lanes the output register absorbs a short hold that falls between two
 rebuilt beats.
