@@ -258,15 +258,27 @@ class TableCopies:
 
     def __init__(self, table=None, direction="tx"):
         self.direction = direction
-        self.shadow = list(table or gf.default_table())
-        self.committed = list(self.shadow)
-        self.reset()
+        self.initial = list(table or gf.default_table())
+        self.reset_both()
 
-    def reset(self):
+    def reset_both(self):
+        self.cfg_reset()
         self.copies = [list(self.committed), list(self.committed)]
         self.current = 0
+
+    def cfg_reset(self):
+        self.shadow = list(self.initial)
+        self.committed = list(self.initial)
         self.target = None
         self.pending = False
+
+    def core_reset(self):
+        """The copies and the current copy are kept, because the far end of
+        the link still relies on them. No block uses a copy during the
+        reset, so a pending load takes place. The model takes the reset as
+        one step, so a commit written during it is a commit with no block
+        open, which loads at once."""
+        self.load(in_use=set())
 
     @property
     def busy(self):
@@ -331,9 +343,9 @@ class Tracker:
 
     def __init__(self, table=None):
         self.tables = TableCopies(table, self.DIRECTION)
-        self.core_reset()
+        self.clear()
 
-    def core_reset(self):
+    def clear(self):
         """State after a core reset release, which drops beats until one
         carries the first-beat flag."""
         self.contexts = []
@@ -342,7 +354,17 @@ class Tracker:
         self.dropping = True
         self.continued = False
         self.counters = dict.fromkeys(self.COUNTERS, 0)
-        self.tables.reset()
+
+    def core_reset(self):
+        self.clear()
+        self.tables.core_reset()
+
+    def cfg_reset(self):
+        self.tables.cfg_reset()
+
+    def reset_both(self):
+        self.clear()
+        self.tables.reset_both()
 
     def accepted(self, tag):
         """False while the post-reset drop goes on; a fragment without the
@@ -497,7 +519,7 @@ class RxTracker(Tracker):
 
         if klass == "new":
             if len(self.contexts) == CONTEXTS:
-                events += self.close(self.oldest(), "evicted")
+                events += self.close(self.evicted(), "evicted")
             context = self.open(tag)
         else:
             context = self.find(tag.block)
@@ -506,6 +528,19 @@ class RxTracker(Tracker):
         if all(index in context.received for index in range(context.k)):
             events += self.close(context, "complete")
         return events
+
+    def evicted(self):
+        """The oldest block with all its parity rows, else the oldest with
+        one of them, else the oldest. A block whose parity has arrived was
+        finished by the sender, while an older one may still be arriving."""
+        finished = [context for context in self.contexts
+                    if INDEX_P in context.parity
+                    and (INDEX_Q in context.parity or context.rows != 2)]
+        started = [context for context in self.contexts if context.parity]
+        for group in (finished, started):
+            if group:
+                return min(group, key=lambda context: context.order)
+        return self.oldest()
 
     def fold(self, context, tag, data):
         if tag.index == INDEX_P:

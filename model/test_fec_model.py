@@ -534,9 +534,15 @@ class TableCopiesTest(unittest.TestCase):
         self.assertEqual((tables.current, tables.copies[0], tables.busy), (0, second, False))
         self.assertEqual(tables.shadow, second)
 
-        tables.reset()
-        self.assertEqual(tables.copies, [second, second])
+        # A core reset alone keeps the copies and the current copy, and
+        # both resets at once bring back the default table
+        tables.core_reset()
+        self.assertEqual(tables.copies, [second, first])
         self.assertEqual(tables.current, 0)
+        tables.reset_both()
+        self.assertEqual(tables.copies, [gf.default_table()] * 2)
+        self.assertEqual((tables.current, tables.busy), (0, False))
+        self.assertEqual((tables.shadow, tables.committed), (gf.default_table(),) * 2)
 
     def test_rx_commit_loads_named_copy(self):
         table = [0x33] * gf.TABLE_ENTRIES
@@ -548,6 +554,238 @@ class TableCopiesTest(unittest.TestCase):
         tables.load(in_use=set())
         self.assertEqual((tables.current, tables.copies[0], tables.busy), (0, table, False))
         self.assertEqual(tables.copies[1], gf.default_table())
+
+    def test_core_reset_keeps_copies(self):
+        first = [0x11] * gf.TABLE_ENTRIES
+        second = [0x22] * gf.TABLE_ENTRIES
+        third = [0x33] * gf.TABLE_ENTRIES
+        fourth = [0x44] * gf.TABLE_ENTRIES
+        tracker = fec.TxTracker()
+        tables = tracker.tables
+        tracker.write_shadow(first)
+        tracker.commit()
+        tracker.core_reset()
+        self.assertEqual((tables.current, tables.copies), (1, [gf.default_table(), first]))
+
+        # A load that waits for an open block takes place during the reset
+        tracker.fragment(fec.Tag(800, 0, 2, 2, fec.FLAG_FIRST), bytes(32))
+        tracker.write_shadow(second)
+        tracker.commit()
+        tracker.fragment(fec.Tag(801, 0, 2, 2, fec.FLAG_FIRST), bytes(32))
+        tracker.write_shadow(third)
+        tracker.commit()
+        self.assertEqual((tables.current, tables.copies, tables.busy), (0, [second, first], True))
+        tracker.core_reset()
+        self.assertEqual((tables.current, tables.copies, tables.busy), (1, [second, third], False))
+
+        # A commit during the reset has no block to wait for
+        tracker.write_shadow(fourth)
+        self.assertEqual(tracker.commit(), fec.OKAY)
+        self.assertEqual((tables.current, tables.copies, tables.busy), (0, [fourth, third], False))
+
+        tracker = fec.RxTracker()
+        tables = tracker.tables
+        tracker.fragment(fec.Tag(810, 0, 2, 2, fec.FLAG_FIRST | fec.FLAG_TABLE), bytes(32))
+        tracker.write_shadow(first)
+        tracker.commit(1)
+        self.assertTrue(tables.busy)
+        tracker.core_reset()
+        self.assertEqual((tables.current, tables.copies, tables.busy), (1, [gf.default_table(), first], False))
+
+    def test_cfg_reset_keeps_copies(self):
+        first = [0x11] * gf.TABLE_ENTRIES
+        second = [0x22] * gf.TABLE_ENTRIES
+        tables = fec.TableCopies(direction="tx")
+        tables.write_shadow(first)
+        tables.commit(in_use=set())
+        tables.write_shadow(second)
+        tables.commit(in_use={0})
+        self.assertTrue(tables.busy)
+
+        # The pending load is dropped, and the committed table it would
+        # have loaded is back at the default
+        tables.cfg_reset()
+        self.assertEqual((tables.shadow, tables.committed), (gf.default_table(),) * 2)
+        self.assertEqual((tables.current, tables.copies, tables.busy), (1, [gf.default_table(), first], False))
+        tables.load(in_use=set())
+        self.assertEqual((tables.current, tables.copies), (1, [gf.default_table(), first]))
+
+    def test_both_resets(self):
+        first = [0x11] * gf.TABLE_ENTRIES
+        for direction, copy in (("tx", None), ("rx", 1)):
+            with self.subTest(direction=direction):
+                tables = fec.TableCopies(direction=direction)
+                tables.write_shadow(first)
+                tables.commit(in_use=set(), copy=copy)
+                tables.write_shadow(first)
+                tables.commit(in_use={0, 1}, copy=copy)
+                self.assertEqual((tables.current, tables.busy), (1, True))
+                tables.reset_both()
+                self.assertEqual(tables.copies, [gf.default_table()] * 2)
+                self.assertEqual((tables.current, tables.busy), (0, False))
+
+
+# ============================================================================
+# Two link ends
+# ============================================================================
+
+# Any table whose entry 1 differs from the default one will do
+TABLE_A = [0x8E, 0x47, 0xAD, 0xD8, 0x6C, 0x36, 0x1B, 0x83,
+           0xCF, 0xE9, 0xFA, 0x7D, 0xB0, 0x58]
+
+
+def carry(events, lost):
+    """Fragments that the sender's tx_out offers and the link delivers."""
+    for event in events:
+        if event.kind in ("forward", "parity"):
+            if (event.block, event.tag.index) not in lost:
+                yield event.tag, event.data
+
+
+class LinkTest(unittest.TestCase):
+    """A sender and a receiver, with tx_out carried to rx_in in order."""
+
+    def send(self, sender, receiver, order, length, lost):
+        """Send (block, index, k) in order, with flag 28 on every fragment
+        that another index than 0 follows. Return the rebuilt fragments, with
+        the fragment whose arrival rebuilt each, or None for a timeout."""
+        rebuilt = {}
+        self.unrecoverable = []
+        for position, (block, index, k) in enumerate(order):
+            following = order[position + 1:position + 2]
+            flags = fec.FLAG_FIRST
+            if following and following[0][1] != 0:
+                flags |= fec.FLAG_CONTINUES
+            tag = fec.Tag(block, index, k, 2, flags)
+            for carried, data in carry(sender.fragment(tag, pattern(block, index, length)), lost):
+                for event in receiver.fragment(carried, data):
+                    self.record(rebuilt, event, (carried.block, carried.index))
+
+        # Every block still open at the receiver times out
+        for context in list(receiver.contexts):
+            for event in receiver.timeout(context.block):
+                self.record(rebuilt, event, None)
+        self.assertEqual(sender.contexts, [])
+        return rebuilt
+
+    def record(self, rebuilt, event, cause):
+        if event.kind == "unrecoverable":
+            self.unrecoverable.append(event.block)
+        if event.kind == "rebuild":
+            rebuilt[(event.block, int(event.detail))] = (event.data, cause)
+
+    def blocks(self, first, count):
+        return [(block, index, 3) for block in range(first, first + count) for index in range(3)]
+
+    def assert_rebuilt(self, rebuilt, lost, length):
+        wrong = [key for key in sorted(lost)
+                 if key not in rebuilt or rebuilt[key][0] != pattern(*key, length)]
+        self.assertEqual(wrong, [])
+        self.assertEqual(sorted(rebuilt), sorted(lost))
+        self.assertEqual(self.unrecoverable, [])
+
+    def change_table(self, sender, receiver, table):
+        self.assertEqual(receiver.write_shadow(table), fec.OKAY)
+        self.assertEqual(receiver.commit(1 - sender.tables.current), fec.OKAY)
+        self.assertFalse(receiver.tables.busy)
+        self.assertEqual(sender.write_shadow(table), fec.OKAY)
+        self.assertEqual(sender.commit(), fec.OKAY)
+
+    def test_sender_core_reset(self):
+        # Blocks of k 3 and h 2 lose data 1 and P, so data 1 comes from Q
+        sender = fec.TxTracker()
+        receiver = fec.RxTracker()
+        self.change_table(sender, receiver, TABLE_A)
+        self.assertEqual(sender.tables.current, 1)
+        lost = {(700, 1), (700, fec.INDEX_P)}
+        self.assert_rebuilt(self.send(sender, receiver, self.blocks(700, 1), 64, lost), {(700, 1)}, 64)
+
+        sender.core_reset()
+        lost = {(block, index) for block in (701, 702, 703) for index in (1, fec.INDEX_P)}
+        rebuilt = self.send(sender, receiver, self.blocks(701, 3), 64, lost)
+        self.assert_rebuilt(rebuilt, {(block, 1) for block in (701, 702, 703)}, 64)
+
+    def test_receiver_core_reset(self):
+        sender = fec.TxTracker()
+        receiver = fec.RxTracker()
+        self.assertEqual(receiver.write_shadow(TABLE_A), fec.OKAY)
+        self.assertEqual(receiver.commit(1), fec.OKAY)
+        self.assertFalse(receiver.tables.busy)
+
+        # The sender has not committed yet and still codes with the default
+        receiver.core_reset()
+        lost = {(block, index) for block in (710, 711, 712) for index in (1, fec.INDEX_P)}
+        rebuilt = self.send(sender, receiver, self.blocks(710, 3), 64, lost)
+        self.assert_rebuilt(rebuilt, {(block, 1) for block in (710, 711, 712)}, 64)
+
+        # The sender's commit then finishes the change
+        self.assertEqual(sender.write_shadow(TABLE_A), fec.OKAY)
+        self.assertEqual(sender.commit(), fec.OKAY)
+        lost = {(713, 1), (713, fec.INDEX_P)}
+        self.assert_rebuilt(self.send(sender, receiver, self.blocks(713, 1), 64, lost), {(713, 1)}, 64)
+
+    def test_eviction_spares_arriving_block(self):
+        # Blocks A to E, k 4 and h 2, with 8-beat fragments. B is finished
+        # with its parity when E needs a context, while A holds only A0.
+        a, b, c, d, e = range(17000, 17005)
+        order = [(a, 0), (b, 0), (c, 0), (d, 0), (b, 1), (b, 2), (b, 3), (e, 0),
+                 (a, 1), (a, 2), (a, 3)]
+        order += [(block, index) for block in (c, d, e) for index in (1, 2, 3)]
+        sender = fec.TxTracker()
+        receiver = fec.RxTracker()
+        lost = {(a, 2), (b, 2)}
+        rebuilt = self.send(sender, receiver, [(block, index, 4) for block, index in order], 256, lost)
+
+        self.assert_rebuilt(rebuilt, lost, 256)
+        self.assertEqual(rebuilt[(b, 2)][1], (e, 0))
+        self.assertEqual(rebuilt[(a, 2)][1], None)
+        self.assertEqual(sender.counters["TX_CLOSED_FILLED"], 5)
+        self.assertEqual(sender.counters["TX_CLOSED_EVICTED"], 0)
+
+        # Only the parity of C, D and E, which arrive complete, is late
+        self.assertEqual(receiver.counters["RX_LATE"], 6)
+        self.assertEqual(receiver.counters["RX_CLOSED_EVICTED"], 1)
+
+
+# Hand-worked: which block an RX eviction closes. Block 122 has both parity
+# rows and goes first, though 120 and 121 are older. With no block holding
+# all its rows, 121 (Q only) goes before 123 (P only), being older. Block
+# 124 has h 1, so P is all its rows and it goes before 120 and 123. Block 123
+# is then the only one with a parity row. Last, with no parity anywhere, the
+# oldest (120) goes, and its lost fragment 1 is not rebuilt.
+RX_EVICTION_CASE = """
+block 120  2  32 32
+block 121  2  32 32
+block 122  2  32 32
+block 123  2  32 32
+block 124  1  32 32
+block 125  2  32 32
+block 126  2  32 32
+block 127  2  32 32
+block 128  2  32 32
+rx 120 0        -> new
+rx 121 0        -> new
+rx 121 Q        -> open
+rx 122 0        -> new
+rx 122 P        -> open
+rx 122 Q        -> open
+rx 123 0        -> new
+rx 123 P        -> open
+rx 124 0        -> new ; close 122 evicted ; rebuild 122.1
+rx 125 0        -> new ; close 121 evicted ; rebuild 121.1
+rx 124 P        -> open
+rx 126 0        -> new ; close 124 evicted ; rebuild 124.1
+rx 127 0        -> new ; close 123 evicted ; rebuild 123.1
+rx 128 0        -> new ; close 120 evicted ; unrecoverable 120 rows
+counters RX_DATA_FOLDED=9 RX_PARITY_FOLDED=5 RX_CLOSED_EVICTED=5 RX_REBUILT=4 RX_UNRECOVERABLE=1
+"""
+
+
+class EvictionTest(unittest.TestCase):
+
+    def test_rx_eviction_order(self):
+        runner = SequenceRunner(self, fec.RxTracker())
+        self.assertEqual(runner.run_lines(text_lines(RX_EVICTION_CASE), describe_rx), 14)
 
 
 if __name__ == "__main__":
