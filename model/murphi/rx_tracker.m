@@ -109,6 +109,20 @@ begin
   if b = BLOCKS - 1 then return 1; else return 2; end;
 end;
 
+-- Block 0 keeps h 2 when it is coded short
+function block_rows(b: BlockId): Count;
+begin
+  return block_k(b);
+end;
+
+-- Eviction order: all parity rows, then any, then none
+function parity_level(c: Context): 0..2;
+begin
+  if c.rcv[FP] & (c.rcv[FQ] | block_rows(c.id) = 1) then return 2; end;
+  if c.rcv[FP] | c.rcv[FQ] then return 1; end;
+  return 0;
+end;
+
 function complete(c: Context): boolean;
 begin
   return c.rcv[D0] & (c.k = 1 | c.rcv[D1]);
@@ -225,7 +239,7 @@ end;
 procedure classify(id: BlockId; f: Frag);
 var found: boolean;
 var s: Slot;
-var oldest: Slot;
+var victim: Slot;
 begin
   found := false;
   for o: Slot do
@@ -264,16 +278,31 @@ begin
     return;
   end;
 
-  -- No free context, so the beat is held and the oldest open block evicted
-  -- unless a closing one will free its context first.
+  -- No free context, so the beat is held and an open block evicted unless
+  -- a closing one will free its context first. The victim is the oldest
+  -- block with all its parity rows, else the oldest with one, else the
+  -- oldest.
   in_st   := InHold;
   in_id   := id;
   in_frag := f;
   if !rebuild_pending() then
+    found := false;
     for o: Slot do
-      if ctx[o].st = Open & ctx[o].rank = 0 then oldest := o; end;
+      if ctx[o].st = Open then
+        if !found then
+          found  := true;
+          victim := o;
+        elsif parity_level(ctx[o]) > parity_level(ctx[victim])
+              | (parity_level(ctx[o]) = parity_level(ctx[victim]) & ctx[o].rank < ctx[victim].rank) then
+          victim := o;
+        end;
+      end;
     end;
-    close_context(oldest);
+    cover "an eviction passes over an older block that lacks a parity row"
+      ctx[victim].rank != 0 & parity_level(ctx[victim]) = 2;
+    cover "an eviction passes over an older block without parity"
+      ctx[victim].rank != 0 & parity_level(ctx[victim]) = 1;
+    close_context(victim);
   end;
 end;
 
