@@ -27,7 +27,8 @@ module iseran_fec_tb;
 
   localparam logic [31:0] ID_VALUE          = 32'h4645_4301;
   localparam logic [31:0] CAPABILITY_FIXED  = 32'h002E_4400;
-  localparam int          DEFAULT_TIMEOUT   = 'h1000;
+  localparam int          TX_DEFAULT_TIMEOUT = 'h1000;
+  localparam int          RX_DEFAULT_TIMEOUT = 'h1200;
   localparam int          TX_QUIET_CYCLES   = 8;
   localparam int          TX_TIMEOUT_PARITY = 3;
 
@@ -1269,6 +1270,18 @@ module iseran_fec_tb;
     end
   endfunction
 
+  // Eviction takes the oldest block with every parity row, then the oldest
+  // with any parity row, then the oldest
+  function automatic RxBlock rx_evict_choice();
+    foreach (rx_blocks[i]) begin
+      if (rx_blocks[i].received[14] && (rx_blocks[i].received[15] || rx_blocks[i].h != 2)) return rx_blocks[i];
+    end
+    foreach (rx_blocks[i]) begin
+      if (rx_blocks[i].received[14] || rx_blocks[i].received[15]) return rx_blocks[i];
+    end
+    return rx_blocks[0];
+  endfunction
+
   function automatic void rx_classify(logic [31:0] tag);
     int     id;
     int     index;
@@ -1308,7 +1321,7 @@ module iseran_fec_tb;
         foreach (rx_blocks[i]) begin
           if (rx_near_timeout(rx_blocks[i])) bench_timing($sformatf("RX eviction by %04h", id));
         end
-        evicted = rx_blocks[0];
+        evicted = rx_evict_choice();
         rebuilt_before = rx_rebuild.items.size();
         rx_close(evicted, CLOSE_EVICTED);
         // Judged only where the pass reads beyond its first output beat
@@ -1459,14 +1472,10 @@ module iseran_fec_tb;
     rx_hold_id = -1;
     foreach (rx_count[i]) rx_count[i] = 0;
 
-    // both copies from the committed tables, TX copy 0 current
-    tx_copy = 0;
-    tx_copy_table = '{table_committed[TX], table_committed[TX]};
-    rx_copy_table = '{table_committed[RX], table_committed[RX]};
-    rx_loaded_copy = 0;
-    table_current[TX] = table_committed[TX];
-    table_current[RX] = table_committed[RX];
-    load_pending = '{default: '0};
+    // The copies, the TX current copy and the RX copy last loaded stay. A
+    // pending load takes place during the reset, since no block uses a copy.
+    if (load_pending[TX]) tx_load();
+    if (load_pending[RX]) rx_load();
     foreach (out_busy[i]) out_busy[i] = 1'b0;
   endfunction
 
@@ -1474,9 +1483,27 @@ module iseran_fec_tb;
     foreach (table_shadow[i]) begin
       table_shadow[i] = default_table();
       table_committed[i] = default_table();
-      timeout_value[i] = DEFAULT_TIMEOUT;
     end
+    timeout_value[TX] = TX_DEFAULT_TIMEOUT;
+    timeout_value[RX] = RX_DEFAULT_TIMEOUT;
     load_pending = '{default: '0};
+  endfunction
+
+  // Both domains in reset at once bring back the committed table in every
+  // copy, TX copy 0 current and no pending load
+  function automatic void model_initialize_copies();
+    tx_copy = 0;
+    tx_copy_table = '{table_committed[TX], table_committed[TX]};
+    rx_copy_table = '{table_committed[RX], table_committed[RX]};
+    rx_loaded_copy = 0;
+    table_current[TX] = table_committed[TX];
+    table_current[RX] = table_committed[RX];
+    load_pending = '{default: '0};
+  endfunction
+
+  // STATUS bits 5 and 4 as the model holds them
+  function automatic logic [31:0] status_copies();
+    return {26'd0, 1'(rx_loaded_copy), 1'(tx_copy), 4'd0};
   endfunction
 
   // A commit answered OKAY starts a load from the edge after its response
@@ -1495,6 +1522,24 @@ module iseran_fec_tb;
     if (commit_watch == TX) tx_load_delayed = 1'b0;
   endfunction
 
+  function automatic void tx_load();
+    tx_copy = 1 - tx_copy;
+    tx_copy_table[tx_copy] = load_table_value[TX];
+    table_current[TX] = load_table_value[TX];
+    load_pending[TX] = 1'b0;
+    tx_load_cycle = cycle;
+    note($sformatf("TX copy %0d loaded and current", tx_copy));
+  endfunction
+
+  // The sending end moves to the loaded RX copy once the load is seen
+  function automatic void rx_load();
+    rx_copy_table[load_target[RX]] = load_table_value[RX];
+    rx_loaded_copy = load_target[RX];
+    rx_sender_copy = load_target[RX];
+    table_current[RX] = load_table_value[RX];
+    load_pending[RX] = 1'b0;
+  endfunction
+
   // The TX load waits while an open block uses the copy that is not current.
   // Blocks that open right next to a delayed load could take either copy.
   function automatic void tx_load_step();
@@ -1510,12 +1555,7 @@ module iseran_fec_tb;
         if (cycle - tx_blocks[i].open_cycle <= 3) bench_timing($sformatf("TX block %04h opened next to a table load", tx_blocks[i].id));
       end
     end
-    tx_copy = 1 - tx_copy;
-    tx_copy_table[tx_copy] = load_table_value[TX];
-    table_current[TX] = load_table_value[TX];
-    load_pending[TX] = 1'b0;
-    tx_load_cycle = cycle;
-    note($sformatf("TX copy %0d loaded and current", tx_copy));
+    tx_load();
   endfunction
 
   // ==========================================================================
@@ -2117,8 +2157,9 @@ module iseran_fec_tb;
     if (core_rst_n) begin
       tx_tick();
       rx_tick();
-      tx_load_step();
     end
+    tx_load_step();
+    if (!core_rst_n && !cfg_rst_n) model_initialize_copies();
     if (core_rst_n) tx_offered_beat();
     if (tx_in_fire) tx_input_beat();
     check_held_beat();
@@ -2398,11 +2439,7 @@ module iseran_fec_tb;
                 fail($sformatf("RX table load done while block %04h still used copy %0d", rx_blocks[i].id,
                                load_target[RX]));
             end
-            rx_copy_table[load_target[RX]] = load_table_value[RX];
-            rx_loaded_copy = load_target[RX];
-            rx_sender_copy = load_target[RX];
-            table_current[RX] = load_table_value[RX];
-            load_pending[RX] = 1'b0;
+            rx_load();
           end
           if (direction == RX && status[5] !== 1'(rx_loaded_copy))
             fail($sformatf("STATUS %08h, RX copy last loaded should be %0d", status, rx_loaded_copy));
@@ -3690,7 +3727,7 @@ module iseran_fec_tb;
       check_read(REG_TX_TIMEOUT, 32'd600);
       core_reset_release();
       check_read(REG_TX_COUNTERS + 4 * TX_CLOSED_FILLED, 32'h0);
-      check_read(REG_STATUS, 32'h0000_0000);
+      check_read(REG_STATUS, status_copies());
       check_read(REG_RX_TIMEOUT, 32'd600);
       check_table(REG_TX_COMMITTED, tx_table);
       check_table(REG_RX_SHADOW, rx_table);
@@ -3743,7 +3780,7 @@ module iseran_fec_tb;
       cfg_reset_release();
       check_write(REG_RX_TIMEOUT, 32'd600, 4'hF, OKAY, 0, 1'b1);
       timeout_value[RX] = 600;
-      check_read(REG_TX_TIMEOUT, 32'(DEFAULT_TIMEOUT));
+      check_read(REG_TX_TIMEOUT, 32'(TX_DEFAULT_TIMEOUT));
       check_read(REG_RX_TIMEOUT, 32'd600);
       check_table(REG_TX_SHADOW, default_table());
       check_table(REG_RX_COMMITTED, default_table());
@@ -3832,8 +3869,8 @@ module iseran_fec_tb;
       check_read(REG_ID, ID_VALUE);
       check_read(REG_CONTROL, 32'h0);
       check_read(REG_STATUS, 32'h0);
-      check_read(REG_TX_TIMEOUT, 32'(DEFAULT_TIMEOUT));
-      check_read(REG_RX_TIMEOUT, 32'(DEFAULT_TIMEOUT));
+      check_read(REG_TX_TIMEOUT, 32'(TX_DEFAULT_TIMEOUT));
+      check_read(REG_RX_TIMEOUT, 32'(RX_DEFAULT_TIMEOUT));
       check_table(REG_TX_SHADOW, default_table());
       check_table(REG_RX_SHADOW, default_table());
       check_table(REG_TX_COMMITTED, default_table());
@@ -3866,7 +3903,7 @@ module iseran_fec_tb;
       check_write(REG_TX_TIMEOUT, 32'h0000_5678, 4'b0010);
       check_read(REG_TX_TIMEOUT, 32'h0000_5634);
       check_write(REG_RX_TIMEOUT, 32'h0000_00AB, 4'b0001, OKAY, 1);
-      check_read(REG_RX_TIMEOUT, 32'h0000_10AB);
+      check_read(REG_RX_TIMEOUT, 32'h0000_12AB);
       check_write(REG_RX_TIMEOUT, 32'h0000_2200, 4'b0010, OKAY, 2);
       check_read(REG_RX_TIMEOUT, 32'h0000_22AB);
       check_write(REG_TX_SHADOW + 4, 32'hA1B2_C3D4, 4'b0101);
@@ -4055,7 +4092,7 @@ module iseran_fec_tb;
       check_table(REG_RX_COMMITTED, second_table);
       core_reset_release();
       check_read(REG_RX_COUNTERS + 4 * RX_DATA_FOLDED, 32'h0);
-      check_read(REG_STATUS, 32'h0);
+      check_read(REG_STATUS, status_copies());
 
       // counters again after the reset
       set_timeout(TX, 500);
