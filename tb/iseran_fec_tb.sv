@@ -545,7 +545,7 @@ module iseran_fec_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40) $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
     if (errors == 200) begin
       $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
       $finish;
@@ -1738,7 +1738,7 @@ module iseran_fec_tb;
       check_fragment_beat(0, tx_out_parity, tx_out_tdata, tx_out_tkeep, tx_out_tuser, tx_out_tlast);
       if (tx_out_tlast && tx_out_parity != null && tx_out_parity.filled) tx_fill_parity_sent++;
     end else compare_data_beat(0, tx_expect, tx_out_tdata, tx_out_tkeep, tx_out_tuser, tx_out_tlast, tx_latency_max);
-    if (loopback) loop_beat(first);
+    if (loopback || far_capture) loop_beat(first);
   endfunction
 
   // ==========================================================================
@@ -1746,11 +1746,18 @@ module iseran_fec_tb;
   // ==========================================================================
 
   // tx_out fragments go back into rx_in as sent, less the fragments that
-  // loop_lost names for their block
+  // loop_lost names for their block. Parity of a block in loop_parity_delay
+  // reaches rx_in that many cycles after it left.
   bit           loopback = 0;
   logic [15:0]  loop_lost [int];
+  int           loop_parity_delay [int];
   bit           loop_copy_seen [2] = '{default: '0};
   Fragment      loop_fragment;
+
+  // The far end of the link as a receiver: every tx_out fragment by block
+  // and index
+  bit           far_capture = 0;
+  Fragment      far_fragment [int];
 
   function automatic void loop_beat(bit first);
     int kept;
@@ -1770,10 +1777,18 @@ module iseran_fec_tb;
 
     id = loop_fragment.tag[15:0];
     index = loop_fragment.tag[19:16];
+    if (far_capture) far_fragment[16 * id + index] = loop_fragment;
+    if (!loopback) return;
     if (tag_coded(loop_fragment.tag) && index < 14) loop_copy_seen[loop_fragment.tag[FLAG_TABLE]] = 1'b1;
     if (loop_lost.exists(id) && loop_lost[id][index]) return;
-    rx_source.push(loop_fragment, 0);
+    if (index >= 14 && loop_parity_delay.exists(id)) rx_source.push(loop_fragment, 0, cycle + loop_parity_delay[id]);
+    else rx_source.push(loop_fragment, 0);
   endfunction
+
+  // Rebuilt fragments by block and index, and the cycle of their first beat
+  Capture       rebuilt_fragment [int];
+  longint       rebuilt_cycle [int];
+  Capture       rebuilt_current;
 
   function automatic void rebuild_output_beat();
     bit first;
@@ -1785,7 +1800,12 @@ module iseran_fec_tb;
       if (rebuild_current != null) begin
         if (!rebuild_group_start.exists(rebuild_current.group)) rebuild_group_start[rebuild_current.group] = ready_count[2];
       end
+      rebuilt_current = new();
+      rebuilt_current.tag = rx_rebuild_tuser;
+      rebuilt_fragment[16 * int'(rx_rebuild_tuser[15:0]) + int'(rx_rebuild_tuser[19:16])] = rebuilt_current;
+      rebuilt_cycle[16 * int'(rx_rebuild_tuser[15:0]) + int'(rx_rebuild_tuser[19:16])] = cycle;
     end
+    rebuilt_current.beats.push_back(rx_rebuild_tdata);
     check_fragment_beat(2, rebuild_current, rx_rebuild_tdata, rx_rebuild_tkeep, rx_rebuild_tuser, rx_rebuild_tlast);
 
     // cycles from the first to the last rebuilt beat of a block
@@ -2550,6 +2570,81 @@ module iseran_fec_tb;
       end
     endfunction
 
+    // A rebuilt fragment must give back the bytes that were sent, zero-padded,
+    // and leave on rx_rebuild by the deadline when one is given
+    static function automatic void check_rebuilt(string name, Fragment sent, longint deadline = -1);
+      int     id;
+      int     index;
+      int     key;
+      Capture rebuilt;
+
+      id = sent.tag[15:0];
+      index = sent.tag[19:16];
+      key = 16 * id + index;
+      if (!rebuilt_fragment.exists(key)) begin
+        fail($sformatf("%s: block %04h index %0d was never rebuilt", name, id, index));
+        return;
+      end
+      rebuilt = rebuilt_fragment[key];
+      if (rebuilt.beats.size() < sent.beats()) begin
+        fail($sformatf("%s: block %04h index %0d rebuilt with %0d beats, %0d were sent", name, id, index,
+                       rebuilt.beats.size(), sent.beats()));
+        return;
+      end
+      foreach (rebuilt.beats[b]) begin
+        if (rebuilt.beats[b] !== (b < sent.beats() ? sent.beat_data(b) : 256'h0)) begin
+          fail($sformatf("%s: block %04h index %0d rebuilt with other bytes than were sent, from beat %0d", name, id,
+                         index, b));
+          return;
+        end
+      end
+      if (deadline >= 0 && rebuilt_cycle[key] > deadline)
+        fail($sformatf("%s: block %04h index %0d rebuilt in cycle %0d, expected by cycle %0d", name, id, index,
+                       rebuilt_cycle[key], deadline));
+    endfunction
+
+    // The far end receives a block of this end's tx_out without data
+    // fragment x and P, and solves x from Q with its RX copy that flag 30 of
+    // the block's first data fragment names. The result must be the data
+    // sent on tx_in.
+    static function automatic void far_solve(string name, Fragment sent [$], int x, table_t far_copy [2]);
+      int         id;
+      int         copy;
+      int         first;
+      Fragment    q;
+      logic [7:0] sum;
+      logic [7:0] expected;
+
+      id = sent[0].tag[15:0];
+      first = x == 0 ? 1 : 0;
+      if (!far_fragment.exists(16 * id + first) || !far_fragment.exists(16 * id + 15)) begin
+        fail($sformatf("%s: block %04h never reached the far end whole", name, id));
+        return;
+      end
+      for (int j = 0; j < sent.size(); j++) begin
+        if (j != x && !far_fragment.exists(16 * id + j)) begin
+          fail($sformatf("%s: block %04h index %0d never reached the far end", name, id, j));
+          return;
+        end
+      end
+      copy = far_fragment[16 * id + first].tag[FLAG_TABLE];
+      q = far_fragment[16 * id + 15];
+      for (int i = 0; i < q.length; i++) begin
+        sum = q.data[i];
+        for (int j = 0; j < sent.size(); j++) begin
+          if (j != x && i < far_fragment[16 * id + j].length)
+            sum ^= gf_mul(coefficient(far_copy[copy], j), far_fragment[16 * id + j].data[i]);
+        end
+        sum = gf_mul(gf_inv(coefficient(far_copy[copy], x)), sum);
+        expected = i < sent[x].length ? sent[x].data[i] : 8'h00;
+        if (sum !== expected) begin
+          fail($sformatf("%s: block %04h index %0d, solved with the far end's RX copy %0d, differs from the data sent at byte %0d",
+                         name, id, x, copy, i));
+          return;
+        end
+      end
+    endfunction
+
     static function automatic bit source_at(StreamSource source, int id, int index, int beat);
       if (source.current == null) return 1'b0;
       return source.current.tag[15:0] == 16'(id) && source.current.tag[19:16] == 4'(index) && source.beat >= beat;
@@ -2640,8 +2735,8 @@ module iseran_fec_tb;
     // Releases land just after a cfg_clk edge. The synchronizer then releases on
     // the second core_clk edge, whose cycle has the readies high, and the next
     // cfg_clk edge starts a register access in that cycle.
-    static task automatic core_reset_assert();
-      wait_cfg_drive();
+    static task automatic core_reset_assert(bit immediate = 1'b0);
+      if (!immediate) wait_cfg_drive();
       next_core_rst_n = 1'b0;
       for (int s = 0; s < 3; s++) begin
         if (out_busy[s]) begin
@@ -3671,6 +3766,178 @@ module iseran_fec_tb;
     // Test: resets
     // ========================================================================
 
+    // A core reset of the sending end of a link. The far end loads table A
+    // into its RX copy 1 and this end then commits A, which TX copy 1 holds
+    // as the current copy. A core reset alone keeps both, so the blocks sent
+    // after it still carry flag 30 = 1, and the far end solves them with A.
+    // The first block goes out before the reset.
+    static task automatic reset_sending_end(int base);
+      table_t  next;
+      table_t  far_copy [2];
+      Fragment sent [$];
+
+      next = random_table();
+      far_copy = '{default_table(), next};
+      load_table(TX, next);
+      if (tx_copy != 1) fail("bench: TX copy 1 is not current after the first TX commit");
+      far_capture = 1'b1;
+      far_fragment.delete();
+      for (int b = 0; b < 4; b++) begin
+        if (b == 1) begin
+          core_reset_assert();
+          wait_cycles(6);
+          core_reset_release();
+          check_read(REG_STATUS, status_copies());
+        end
+        sent.delete();
+        for (int j = 0; j < 3; j++) begin
+          sent.push_back(new_fragment(make_tag(base + b, j, 3, 2), 256));
+          tx_source.push(sent[j], 0);
+        end
+        wait_tx_source();
+        drain();
+        far_solve("core reset of the sending end", sent, 1, far_copy);
+      end
+      far_capture = 1'b0;
+    endtask
+
+    // A core reset of the receiving end. This end loads table A into RX
+    // copy 1 and reads busy 0, while the far end has not committed and still
+    // codes with the default table under flag 30 = 0. After a core reset
+    // alone RX copy 0 still holds the default table, so data 1 is rebuilt
+    // from Q as it was sent.
+    static task automatic reset_receiving_end(int base);
+      SenderBlock blocks [3];
+      int         sender_copy;
+      table_t     sender_table;
+
+      sender_copy = rx_sender_copy;
+      sender_table = rx_copy_table[sender_copy];
+      load_table(RX, random_table());
+      if (rx_loaded_copy == sender_copy) fail("bench: the RX commit loaded the copy that the far end uses");
+
+      // the far end has not committed yet
+      rx_sender_copy = sender_copy;
+      table_current[RX] = sender_table;
+
+      core_reset_assert();
+      wait_cycles(6);
+      core_reset_release();
+      check_read(REG_STATUS, status_copies());
+      set_timeout(RX, 300);
+      for (int b = 0; b < 3; b++) begin
+        blocks[b] = make_block(base + b, 3, 2, '{256}, sender_table);
+        rx_send_block(blocks[b], 16'h4002);
+      end
+      wait_rx_closed();
+      drain();
+      check_read(REG_RX_COUNTERS + 4 * RX_REBUILT, 32'd3);
+      for (int b = 0; b < 3; b++) check_rebuilt("core reset of the receiving end", blocks[b].fragment[1]);
+    endtask
+
+    // Loads and a core reset alone. In the first round both commits wait for
+    // an open block's copy when the reset is asserted, and in the second
+    // they are written while the core domain is in reset. Each load takes
+    // place during the reset, busy reads 0 before the release, and the
+    // blocks after it use the new tables.
+    static task automatic reset_loads(int tx_base, int rx_base);
+      SenderBlock  held;
+      SenderBlock  block;
+      logic [31:0] status;
+
+      set_timeout(TX, 0);
+      set_timeout(RX, 0);
+      for (int round = 0; round < 2; round++) begin
+        int tx_id;
+        int rx_id;
+
+        tx_id = tx_base + 8 * round;
+        rx_id = rx_base + 8 * round;
+        if (round == 0) begin
+          tx_send(tx_id, 0, 3, 2, 64);
+          held = make_block(rx_id, 3, 2, '{64}, table_current[RX]);
+          rx_send(held, 0);
+          wait_sources();
+
+          // the second commit of each direction targets the open block's copy
+          load_table(TX, random_table());
+          load_table(RX, random_table());
+          write_table(TX, random_table());
+          commit(TX, 1'b0);
+          write_table(RX, random_table());
+          commit(RX, 1'b0);
+          wait_cycles(40);
+          read_value(REG_STATUS, status);
+          if (status[1:0] !== 2'b11) fail($sformatf("STATUS %08h, both commits should wait for an open block", status));
+          core_reset_assert();
+          wait_cycles(4);
+          wait_commit(TX);
+          wait_commit(RX);
+        end else begin
+          core_reset_assert();
+          wait_cycles(4);
+          load_table(TX, random_table());
+          load_table(RX, random_table());
+        end
+        core_reset_release();
+        check_read(REG_STATUS, status_copies());
+
+        set_timeout(RX, 300);
+        tx_block(tx_id + 1, 3, 2, '{64});
+        block = make_block(rx_id + 1, 3, 2, '{64}, table_current[RX]);
+        rx_send_block(block, 16'h4002);
+        wait_rx_closed();
+        wait_tx_source();
+        drain();
+        check_rebuilt(round == 0 ? "load pending at a core reset" : "commit during a core reset", block.fragment[1]);
+        set_timeout(RX, 0);
+      end
+    endtask
+
+    // Both domains in reset at once, with TX copy 1 current, RX copy 1 last
+    // loaded and a TX load pending. Every copy then holds the default table,
+    // TX copy 0 is current, STATUS bit 5 reads 0 and the load is dropped.
+    static task automatic both_resets(int tx_base, int rx_base);
+      SenderBlock  blocks [2];
+      logic [31:0] status;
+
+      set_timeout(TX, 0);
+      if (tx_copy != 0) load_table(TX, random_table());
+      for (int i = 0; i < 2 && rx_loaded_copy != 1; i++) load_table(RX, random_table());
+      tx_send(tx_base, 0, 3, 2, 64);
+      wait_tx_source();
+      load_table(TX, random_table());
+      write_table(TX, random_table());
+      commit(TX, 1'b0);
+      wait_cycles(40);
+      read_value(REG_STATUS, status);
+      if (status[5:0] !== 6'b110001) fail($sformatf("bench: STATUS %08h before both resets, expected 00000031", status));
+
+      wait_cfg_drive();
+      next_cfg_rst_n = 1'b0;
+      model_cfg_reset();
+      core_reset_assert();
+      wait_cycles(8);
+      cfg_reset_release();
+      core_reset_release();
+      check_read(REG_STATUS, 32'h0);
+      check_table(REG_TX_COMMITTED, default_table());
+
+      // the far end may name either RX copy, and both hold the default table
+      set_timeout(RX, 300);
+      tx_block(tx_base + 1, 3, 2, '{64});
+      for (int copy = 0; copy < 2; copy++) begin
+        rx_sender_copy = copy;
+        blocks[copy] = make_block(rx_base + copy, 3, 2, '{64}, default_table());
+        rx_send_block(blocks[copy], 16'h4002);
+      end
+      rx_sender_copy = 0;
+      wait_rx_closed();
+      wait_tx_source();
+      drain();
+      for (int copy = 0; copy < 2; copy++) check_rebuilt("both resets at once", blocks[copy].fragment[1]);
+    endtask
+
     static task automatic test_resets();
       SenderBlock  block;
       Fragment     fragment;
@@ -3685,6 +3952,11 @@ module iseran_fec_tb;
       host_used = 1'b1;
       host_enable = 1'b1;
       host_percent = 60;
+
+      // each end of a link from the power-up state, with a core reset alone
+      reset_sending_end(16'h0680);
+      reset_receiving_end(16'h0480);
+
       set_timeout(TX, 600);
       set_timeout(RX, 600);
       tx_table = random_table();
@@ -3705,16 +3977,19 @@ module iseran_fec_tb;
       rx_send(block, 15);
       block = make_block(16'h0501, 4, 2, '{512}, rx_table);
       rx_send_block(block, 16'h0004);
+      // the reset is asserted at the cfg_clk edge at which both inputs are
+      // seen in mid-fragment
       waited = 0;
-      while (!(source_at(rx_source, 16'h0500, 1, 6) && out_busy[0] && out_busy[1])) begin
-        @(drive_event);
+      do begin
+        wait_cfg_drive();
         waited++;
-        if (waited > 2000) begin
+        if (waited > 1000) begin
           fail("RX traffic never reached the reset point");
           break;
         end
-      end
-      core_reset_assert();
+      end while (!(source_at(rx_source, 16'h0500, 1, 6) && tx_source.current != null && tx_source.beat > 0 &&
+                   out_busy[0] && out_busy[1]));
+      core_reset_assert(1'b1);
       tx_rest = tx_source.current == null ? 0 : tx_source.current.beats() - tx_source.beat;
       rx_rest = rx_source.current == null ? 0 : rx_source.current.beats() - rx_source.beat;
       if (tx_rest == 0 || tx_source.beat == 0 || rx_rest == 0 || rx_source.beat == 0)
@@ -3838,6 +4113,10 @@ module iseran_fec_tb;
       drain();
       check_read(REG_TX_COUNTERS + 4 * TX_UNCODED, 32'd2);
       check_read(REG_TX_COUNTERS + 4 * TX_CLOSED_FILLED, 32'd1);
+
+      // loads around a core reset, and both resets at once
+      reset_loads(16'h0880, 16'h0580);
+      both_resets(16'h08C0, 16'h05C0);
 
       // every output was cut once and went on with a flagged first beat
       for (int s = 0; s < 3; s++) begin
@@ -4228,6 +4507,8 @@ module iseran_fec_tb;
     // MAC buffer in the bench. The loopback part carries a live table change
     // from TX to RX; the other parts close lossy blocks together.
     static task automatic test_link();
+      timeout_defaults(16'h0E80);
+      eviction_in_flight(16'h0EC0);
       rx_source.pace = 3;
       live_table_change(16'h1000);
       rx_source.backlog_max = 0;
@@ -4245,16 +4526,103 @@ module iseran_fec_tb;
                        MAC_BUFFER));
     endtask
 
+    // Blocks closed by the TX timer go round to RX with both timeouts at
+    // their reset values, each without data 1. Their parity reaches rx_in
+    // 0 to 400 cycles after it leaves tx_out, and data 1 must be rebuilt from P.
+    static task automatic timeout_defaults(int base);
+      int         delays [4] = '{0, 150, 300, 400};
+      SenderBlock blocks [4];
+
+      check_read(REG_TX_TIMEOUT, 32'(TX_DEFAULT_TIMEOUT));
+      check_read(REG_RX_TIMEOUT, 32'(RX_DEFAULT_TIMEOUT));
+      loopback = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        blocks[b] = new();
+        blocks[b].id = base + b;
+        blocks[b].k = 5;
+        blocks[b].h = 2;
+        for (int j = 0; j < 3; j++) begin
+          blocks[b].fragment[j] = new_fragment(make_tag(base + b, j, 5, 2), 256);
+          tx_source.push(blocks[b].fragment[j], 0);
+        end
+        rx_sender[base + b] = blocks[b];
+        loop_lost[base + b] = 16'h0002;
+        loop_parity_delay[base + b] = delays[b];
+      end
+      wait_tx_source();
+      while (tx_blocks.size() > 0) @(sample_event);
+      wait_rx_closed();
+      drain();
+      loopback = 1'b0;
+      for (int b = 0; b < 4; b++)
+        check_rebuilt($sformatf("default timeouts, parity %0d cycles late", delays[b]), blocks[b].fragment[1]);
+    endtask
+
+    // Five TX blocks go round to RX in the order A0 B0 C0 D0 B1 B2 B3 E0 A1
+    // A2 A3 C1-C3 D1-D3 E1-E3, losing A2 and B2. B fills at B3 and its parity
+    // follows, so E0 finds B finished and A still arriving. B must be evicted
+    // and rebuilt at once, and A rebuilt when its timer expires.
+    static task automatic eviction_in_flight(int base);
+      int         order_block [20] = '{0, 1, 2, 3, 1, 1, 1, 4, 0, 0, 0, 2, 2, 2, 3, 3, 3, 4, 4, 4};
+      int         order_index [20] = '{0, 0, 0, 0, 1, 2, 3, 0, 1, 2, 3, 1, 2, 3, 1, 2, 3, 1, 2, 3};
+      SenderBlock blocks [5];
+      RxBlock     opened;
+      longint     deadline;
+      int         waited;
+
+      set_timeout(TX, 'h1000);
+      set_timeout(RX, 'h1000);
+      loopback = 1'b1;
+      for (int b = 0; b < 5; b++) begin
+        blocks[b] = new();
+        blocks[b].id = base + b;
+        blocks[b].k = 4;
+        blocks[b].h = 2;
+        for (int j = 0; j < 4; j++) blocks[b].fragment[j] = new_fragment(make_tag(base + b, j, 4, 2), 256);
+        rx_sender[base + b] = blocks[b];
+      end
+      loop_lost[base] = 16'h0004;
+      loop_lost[base + 1] = 16'h0004;
+      for (int i = 0; i < 20; i++) begin
+        Fragment fragment;
+        fragment = blocks[order_block[i]].fragment[order_index[i]];
+        fragment.continues = i < 19 && order_index[i + 1] != 0;
+        tx_source.push(fragment, 0);
+      end
+
+      // B must be rebuilt before its RX timer expires
+      waited = 0;
+      do begin
+        @(sample_event);
+        opened = rx_find(base + 1);
+        waited++;
+      end while (opened == null && waited < 2000);
+      if (opened == null) begin
+        fail($sformatf("RX block %04h never opened", base + 1));
+        return;
+      end
+      deadline = opened.open_cycle + timeout_value[RX];
+      wait_tx_source();
+      while (tx_blocks.size() > 0) @(sample_event);
+      wait_rx_closed();
+      drain();
+      loopback = 1'b0;
+      check_rebuilt("eviction with four blocks in flight", blocks[1].fragment[2], deadline);
+      check_rebuilt("eviction with four blocks in flight", blocks[0].fragment[2]);
+    endtask
+
     // Eight TX blocks go round to RX, each losing two data fragments. RX
     // loads the new table into the copy that TX loads next, then TX commits
     // while its blocks flow. Blocks on both tables are rebuilt as sent.
     static task automatic live_table_change(int base);
       table_t      next;
       int          waited;
+      logic [31:0] rebuilt_before;
       logic [31:0] rebuilt;
 
       set_timeout(TX, 0);
       set_timeout(RX, 0);
+      read_value(REG_RX_COUNTERS + 4 * RX_REBUILT, rebuilt_before);
       loopback = 1'b1;
       for (int b = 0; b < 8; b++) begin
         SenderBlock reference;
@@ -4293,7 +4661,8 @@ module iseran_fec_tb;
       set_timeout(RX, 0);
       loopback = 1'b0;
       read_value(REG_RX_COUNTERS + 4 * RX_REBUILT, rebuilt);
-      if (rebuilt !== 32'd16) fail($sformatf("RX_REBUILT %0d after the looped blocks, expected 16", rebuilt));
+      if (rebuilt - rebuilt_before !== 32'd16)
+        fail($sformatf("RX_REBUILT %0d after the looped blocks, expected %0d", rebuilt, rebuilt_before + 16));
       check_read(REG_RX_COUNTERS + 4 * RX_UNRECOVERABLE, 32'h0);
     endtask
 
