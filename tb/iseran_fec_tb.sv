@@ -3329,6 +3329,45 @@ module iseran_fec_tb;
       timer_edges(base + 16'h140);
       timer_contexts(base + 16'h160);
       parity_queue_order(base + 16'h1A0);
+      eviction_tiers(base + 16'h1C0);
+    endtask
+
+    // Four RX blocks of k 4, h 2 are open and a fifth opens. Block 1 has P
+    // alone in the first round and Q alone in the second, the others no
+    // parity, so block 1 is evicted. In the third round block 1 has P alone
+    // and block 2 both rows, so block 2 is evicted. The evicted block loses
+    // data 1, which must be rebuilt; the others complete.
+    static task automatic eviction_tiers(int base);
+      for (int round = 0; round < 3; round++) begin
+        SenderBlock  blocks [5];
+        logic [15:0] sent [5];
+        int          evicted;
+        int          id;
+
+        id = base + 8 * round;
+        evicted = round == 2 ? 2 : 1;
+        for (int b = 0; b < 5; b++) begin
+          blocks[b] = make_block(id + b, 4, 2, '{64}, table_current[RX]);
+          sent[b] = 16'h0001;
+        end
+        for (int b = 0; b < 4; b++) rx_send(blocks[b], 0);
+        sent[1] |= round == 1 ? 16'h800C : 16'h400C;
+        if (round == 2) sent[2] |= 16'hC00C;
+        for (int b = 1; b < 3; b++) begin
+          for (int j = 1; j < 16; j++) begin
+            if (sent[b][j]) rx_send(blocks[b], j);
+          end
+        end
+        rx_send(blocks[4], 0);
+        for (int b = 0; b < 5; b++) begin
+          for (int j = 1; j < 4; j++) begin
+            if (b != evicted && !sent[b][j]) rx_send(blocks[b], j);
+          end
+        end
+        wait_rx_closed();
+        drain();
+        check_rebuilt("eviction order", blocks[evicted].fragment[1]);
+      end
     endtask
 
     // Four interleaved TX blocks of 32-beat fragments, with flag 28 on every
@@ -3894,6 +3933,57 @@ module iseran_fec_tb;
       end
     endtask
 
+    // A cfg reset alone drops the loads that wait for open blocks' copies.
+    // Busy reads 0 after the release, nothing is loaded when those blocks
+    // close, and later blocks use the tables of before.
+    static task automatic cfg_reset_pending(int tx_base, int rx_base);
+      SenderBlock  held;
+      SenderBlock  block;
+      logic [31:0] status_before;
+      logic [31:0] status;
+
+      set_timeout(TX, 0);
+      set_timeout(RX, 0);
+      tx_send(tx_base, 0, 3, 2, 64);
+      held = make_block(rx_base, 3, 2, '{64}, table_current[RX]);
+      rx_send(held, 0);
+      wait_sources();
+      load_table(TX, random_table());
+      load_table(RX, random_table());
+      read_value(REG_STATUS, status_before);
+      write_table(TX, random_table());
+      commit(TX, 1'b0);
+      write_table(RX, random_table());
+      commit(RX, 1'b0);
+      wait_cycles(40);
+      read_value(REG_STATUS, status);
+      if (status[1:0] !== 2'b11) fail($sformatf("STATUS %08h, both commits should wait for an open block", status));
+
+      wait_cfg_drive();
+      next_cfg_rst_n = 1'b0;
+      model_cfg_reset();
+      wait_cycles(10);
+      cfg_reset_release();
+      check_read(REG_STATUS, status_before);
+
+      // the blocks that held the copies complete
+      for (int j = 1; j < 3; j++) tx_send(tx_base, j, 3, 2, 64);
+      rx_send(held, 1);
+      rx_send(held, 2);
+      wait_sources();
+      drain();
+      check_read(REG_STATUS, status_before);
+
+      set_timeout(RX, 300);
+      tx_block(tx_base + 1, 3, 2, '{64});
+      block = make_block(rx_base + 1, 3, 2, '{64}, table_current[RX]);
+      rx_send_block(block, 16'h4002);
+      wait_rx_closed();
+      wait_tx_source();
+      drain();
+      check_rebuilt("cfg reset with loads pending", block.fragment[1]);
+    endtask
+
     // Both domains in reset at once, with TX copy 1 current, RX copy 1 last
     // loaded and a TX load pending. Every copy then holds the default table,
     // TX copy 0 is current, STATUS bit 5 reads 0 and the load is dropped.
@@ -3913,12 +4003,16 @@ module iseran_fec_tb;
       read_value(REG_STATUS, status);
       if (status[5:0] !== 6'b110001) fail($sformatf("bench: STATUS %08h before both resets, expected 00000031", status));
 
+      // Both pins fall together, so the load is still pending when the core
+      // domain sees the cfg reset. The cfg reset ends first, while the core
+      // domain is still in reset.
       wait_cfg_drive();
       next_cfg_rst_n = 1'b0;
       model_cfg_reset();
-      core_reset_assert();
+      core_reset_assert(1'b1);
       wait_cycles(8);
       cfg_reset_release();
+      wait_cycles(12);
       core_reset_release();
       check_read(REG_STATUS, 32'h0);
       check_table(REG_TX_COMMITTED, default_table());
@@ -4114,8 +4208,9 @@ module iseran_fec_tb;
       check_read(REG_TX_COUNTERS + 4 * TX_UNCODED, 32'd2);
       check_read(REG_TX_COUNTERS + 4 * TX_CLOSED_FILLED, 32'd1);
 
-      // loads around a core reset, and both resets at once
+      // loads around a core reset and a cfg reset, and both resets at once
       reset_loads(16'h0880, 16'h0580);
+      cfg_reset_pending(16'h0890, 16'h0590);
       both_resets(16'h08C0, 16'h05C0);
 
       // every output was cut once and went on with a flagged first beat
