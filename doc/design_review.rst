@@ -609,6 +609,58 @@ run that covers each one. Runs of the testbench are written as test=NAME.
      - flow/eco.tcl and the option are taken out; ECO accepts swap, 0 or
        auto and stops on any other value.
      - runs/19_release_1_3.rst, section 8
+   * - 55
+     - A core reset of one end of a link reloaded both core copies from the
+       committed table and made TX copy 0 current, while the far end still
+       held the table that each copy number stood for. With table A in copy
+       1 at both ends, a sending end reset sent blocks coded with A under
+       flag 30 = 0, and the far end rebuilt 3 of 3 fragments with the
+       default table, with no error counted. A receiving end reset solved
+       the sender's default-table blocks with A in the same way.
+     - high
+     - A core reset alone keeps the copies, the TX current copy and the RX
+       copy last loaded, and a pending load, or a commit written during the
+       reset, takes place during it. Only both resets together load the
+       default table (fec_regs).
+     - test=resets (reset_sending_end, reset_receiving_end, reset_loads,
+       cfg_reset_pending, both_resets)
+   * - 56
+     - Both timeouts reset to 0x1000. The two timers measure the same span
+       from the same fragment, so the parity of a block closed by the TX
+       timer reached the receiver in the cycle in which its RX block
+       expired, and no such block was rebuilt at a receiver with the
+       defaults.
+     - high
+     - RX_TIMEOUT resets to 0x1200. The datasheet (section 4.4) gives the
+       relation between the receiving end's RX_TIMEOUT and the sending
+       end's TX_TIMEOUT, with the allowance that the reset values leave.
+     - test=link (timeout_defaults, parity 0 to 400 cycles late);
+       test=registers
+   * - 57
+     - The receiver evicted the oldest open block even when it still
+       awaited fragments and a younger block had received its parity. With
+       four blocks in flight, a block that held only its index 0 was
+       evicted and its single loss never rebuilt, while a decodable block
+       kept its context until its timer expired.
+     - high
+     - Eviction takes the oldest open block with all its parity rows, then
+       the oldest with P or Q, then the oldest open block
+       (fec_rx_tracker).
+     - test=link (eviction_in_flight); test=ordering (eviction_tiers);
+       test=backpressure
+   * - 58
+     - Each reset synchronizer's output, which asserts asynchronously,
+       reached registers of the other domain directly. A cfg reset just
+       before the edge of a TX load could move the current copy without
+       loading it, and a core reset just before a cfg_clk edge could answer
+       OKAY with data 0 or SLVERR with a counter's value. No simulation
+       shows this, since the pins change between edges.
+     - medium
+     - Each domain reads the other's reset through one flop of its own
+       clock (core_in_reset_q, cfg_running_q), so that every register
+       behind it takes one value of the reset at an edge.
+     - sign-off crossings and slack (the flops' paths are timed between
+       the related clocks); no simulation
 
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding
@@ -616,8 +668,9 @@ come from a second review of the plan, after the first synthesis, finding
 sign-off run of the routed block (run 14), findings 32 to 34 from the
 routing and sign-off of run 18, finding 35 from the hand-off of run 20,
 findings 36 to 43 from the hold-cell and hand-off work after release
-1.0, findings 44 to 50 from the work on release 1.2, and findings 51 to
-54 from the work on release 1.3.
+1.0, findings 44 to 50 from the work on release 1.2, findings 51 to
+54 from the work on release 1.3, and findings 55 to 58 from the work on
+release 1.4.
 
 3. Budget recomputation
 =======================
