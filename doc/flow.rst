@@ -142,14 +142,14 @@ beside the release run (record 19, section 10). CI aims at 20 minutes.
 
 Each flow target brings the stages before it up to date first, and
 ``make`` alone runs ``make place``. Every stage runs at ``NUM_CORES``
-threads. The stages and their times in runs 29 and 28 at the default 12
-threads, from a clean checkout with an empty build folder (record 19,
-section 7, and record 18, section 1), are given in the following table.
+threads. The stages and their times in runs 31 and 29 at the default 12
+threads, from a clean checkout with an empty build folder (record 20,
+section 7, and record 19, section 7), are given in the following table.
 
 ==================  ======================================================  ============  ============
-Target              Stage                                                   Run 29        Run 28
+Target              Stage                                                   Run 31        Run 29
 ==================  ======================================================  ============  ============
-``netlist``         synthesis to the canonical netlist                      1 min, with   1 min, with
+``netlist``         synthesis to the canonical netlist                      2 min, with   1 min, with
                                                                             ``synth``     ``synth``
 ``synth``           synthesis database with the corners
 ``floorplan``       outline, pins, scan replacement, macros, power grid     2 min         2 min
@@ -157,28 +157,27 @@ Target              Stage                                                   Run 
 ``global-place``    global placement, scan stitch, spare-cell islands,      3 min         3 min
                     supply connections
 ``place``           resizing and detailed placement                         4 min         4 min
-``cts``             clock tree, chains restitched by clock leaf, hold       8 min         7 min
+``cts``             clock tree, chains restitched by clock leaf, hold       8 min         8 min
                     repair
-``global-route``    global route with the extraction's RC on the clock      8 min         7 min
+``global-route``    global route with the extraction's RC on the clock      9 min         8 min
                     nets, repair
-``route``           detailed route                                          80 min        70 min
+``route``           detailed route                                          65 min        80 min
 ``eco``             ECO stage (section 4)                                   8 min         8 min
-``final``           final report                                            5 min, with   5 min, with
+``final``           final report                                            4 min, with   5 min, with
                                                                             ``gds``       ``gds``
 ``gds``             GDS from the final DEF, each path split at its bare
                     wire ends
-``eco-check``       extraction and sign-off timing of the routed            not run       1 min (run
-                    database, for ``ECO=auto``                                            24)
+``eco-check``       extraction and sign-off timing of the routed            not run       not run
+                    database, for ``ECO=auto``
 ``floorplan-gds``   GDS of the floorplan database (section 3.3)             not timed     not timed
 ``timing``          functional timing of the placed block at SS by unit     not timed     not timed
 ==================  ======================================================  ============  ============
 
-The flow took 1 h 58 min from the checkout to GDS in run 29, whose global
-and detailed route shared the machine with trials of the metal-only ECO,
-and 1 h 47 min in run 28, which shared it with run 27's sign-off run up to
-the global route. Both give the same database but for the supply pins. Run 28's
-detailed route left 11,019 violations after its first iteration and none
-after the seventh. The GDS step splits the DEF's paths before each wire end
+The flow took 1 h 44 min from the checkout to GDS in run 31, whose
+detailed route shared the machine with one ``make ci`` at 3 threads, and
+1 h 58 min in run 29, whose global and detailed route shared it with
+trials of the metal-only ECO. Run 31's detailed route left 17,479
+violations after its first iteration and none after the seventh. The GDS step splits the DEF's paths before each wire end
 without extension (flow/def_wire_ends.py), so that the GDS keeps the
 router's wire ends.
 
@@ -276,17 +275,18 @@ then runs ``signoff run signoff/iseran_fec.toml`` in both modes at every
 corner, followed by the project's own checks on the final netlist and
 database. Every check runs even after one fails, and the target fails if
 any did. A miss stands in signoff/pending with its figure. The parts of
-run 29's and run 28's ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12
-SIGNOFF_ARGS=--record`` took the times of the following table (record 19,
-section 7, and record 18, section 1).
+run 31's ``make gds`` and ``make signoff NUM_CORES=12 SIGNOFF_JOBS=9
+SIGNOFF_ARGS=--record`` and run 29's ``make signoff NUM_CORES=12
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` took the times of the following
+table (record 20, section 7, and record 19, section 7).
 
 =================================  ===============  ===============  ==============
-Part                               Run 29           Run 28           Threads, jobs
+Part                               Run 31           Run 29           Threads, jobs
 =================================  ===============  ===============  ==============
-flow to GDS (section 3.1)          1 h 58 min       1 h 47 min       12
-sign-off run                       16 min           16 min           12 jobs
-project checks                     8 min            9 min            see 5.2
-whole ``make signoff``             2 h 22 min 4 s   2 h 12 min 36 s  12
+flow to GDS (section 3.1)          1 h 44 min       1 h 58 min       12
+sign-off run                       15 min           16 min           9 and 12 jobs
+project checks                     8 min            8 min            see 5.2
+whole ``make signoff``             2 h 7 min        2 h 22 min 4 s   12
 =================================  ===============  ===============  ==============
 
 The sign-off run runs at ``SIGNOFF_JOBS=6`` by default.
