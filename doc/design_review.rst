@@ -851,3 +851,26 @@ Finding  Run and check                                                Result
                                                                       4 of 4
 54       runs/19_release_1_3.rst, section 8                           ECO=1 stops make
 =======  ===========================================================  ===============================
+
+9. Coverage in release 1.4
+==========================
+
+Findings 55 to 58 changed the RTL after release 1.3. The following table
+gives the run of release 1.4 that covers each one and its result. "Run 31"
+is ``make gds`` of 4b720dc and ``make signoff`` at 3521664 on the same
+build, with the hand-off and the release run (runs/20_release_1_4.rst).
+Each test named in the findings fails on release 1.3's RTL (record 20,
+section 2). Findings 1 to 54 are covered by the same groups and checks of
+run 31 as of run 29, and each passed.
+
+=======  ===========================================================  ===============================
+Finding  Run and check                                                Result
+=======  ===========================================================  ===============================
+55       run 31 sign-off (bench), test=resets                         pass
+56       run 31 sign-off (bench), test=link and test=registers        pass
+57       run 31 sign-off (bench), test=link, test=ordering and        pass
+         test=backpressure
+58       run 31 sign-off slack; make clock-crossings; no              pass; +0.72 ps hold at FF from
+         simulation, and sign-off leaves reset-domain crossings      cfg_clk to core_clk
+         unjudged
+=======  ===========================================================  ===============================

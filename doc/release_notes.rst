@@ -82,7 +82,7 @@ cells synthesized                                                57,313         
 placed cells                                                     66,213                66,284
 SLVT share                       at most 32%                     1.6%                  1.5%
 die                              at most 40,000 um2              39,973 um2            39,960 um2
-metal-only ECO                   SIGNOFF PASS, frozen            ECO_VERDICT           SIGNOFF PASS, 4 of 4
+metal-only ECO                   SIGNOFF PASS, frozen            SIGNOFF PASS, 4 of 4  SIGNOFF PASS, 4 of 4
 sign-off                         SIGNOFF PASS                    SIGNOFF PASS          SIGNOFF PASS
 ===============================  ==============================  ====================  ====================
 

@@ -231,12 +231,61 @@ pairs, as in run 29.
 5. Metal-only ECO
 =================
 
-PENDING
+``make eco-metal NUM_CORES=4`` on run 31's final database took the first
+candidate net with setup to spare near an island, as on run 29's:
+
+::
+
+  islands                49 in the database, 49 with two free inverters
+  net                    _32273_
+  driver                 _73645_/Y (NAND2x1_ASAP7_75t_L)
+  setup_ss_before_ps     116.7
+  spares                 spare_33_inv_0 spare_33_inv_1
+  touched_nets           _32273_ eco_metal_net_0 eco_metal_net_1 spare_33_high
+  route_seconds          41
+  route_violations       0
+  untouched_nets         68242
+  clearance_M2_rule      0.360 um meets 0.036 um (CTS_NDR_63) to wires under a rule
+  clearance_M3_rule      0.390 um meets 0.036 um (CTS_NDR_63) to wires under a rule
+  clearance_M4_rule      0.559 um meets 0.048 um (CTS_NDR_63) to wires under a rule
+  setup_ss_after_ps      91.8
+
+It took 6 min 28 s, beside the project checks of ``make signoff``. ``make
+signoff-eco SIGNOFF_JOBS=6 SIGNOFF_ECO_ARGS=--record`` from a second clone
+of bcb600f on the same build, beside the hand-off, ended ``SIGNOFF PASS
+iseran_fec_eco: 29 passed`` in 24 min 36 s, with frozen 4 of 4 (base
+layers, pins, outline and logic: 0 changes; 0 cells added, removed, resized
+or moved; 4 nets rerouted). Its rows of runs/signoff.csv were rewritten
+(97b821a).
 
 6. Hand-off and release run
 ===========================
 
-PENDING
+``make handoff NUM_CORES=6`` at bcb600f wrote every view and read it back
+in 20 min 48 s, beside ``make signoff-eco``, and then failed on the notes
+check, as it should, since the committed notes were release 1.3's:
+
+::
+
+  PASS handoff views
+  readback iseran_fec.lef: class BLOCK, 223.031 x 179.225 um, 2945 signal and 2 supply pins, 12 obstructions
+  readback supply VDD  M9  database  20  abstract  20  same
+  readback supply VSS  M9  database  21  abstract  21  same
+  PASS supply pins of iseran_fec.lef
+  PASS compare: every port of the views within 2 ps optimistic and 10 ps pessimistic of the derated flat block
+  FAIL notes: the notes name d9aab1b85c7e0e45ec0cc92f4c31dc86889e2a10, and 9 files besides the documents changed before the hand-off's bcb600ff2cbfd4562d391b564afb6bfed7476d62: ...
+
+``make handoff-notes`` then wrote the 12 tables (``PASS notes: 12 of 12
+tables of doc/integration.rst written from the hand-off of commit
+bcb600f``), committed as 97b821a, and ``make handoff-notes-check`` passes
+on it. The read-back gives sign-off's worst slack within 0.6 ps at every
+corner in mode func and equal in mode shift. ``make clock-crossings`` on
+the same build gives +0.72 ps of hold at FF from cfg_clk to core_clk, on
+the load path from the committed RX table to core copy 1, which is the
+block's worst hold path, and +12.80 ps from core_clk to cfg_clk (run 29:
++12.3 ps at least in both directions).
+
+RELEASE_PENDING
 
 7. Stage times
 ==============

@@ -55,6 +55,8 @@ Run  Record                      Stage         WNS ps    TNS ns    Hold ps   Ove
 28   18_release_1_2.rst          routed, GDS   +26.4     0         +2.1      0                pass [h]    21,901      66,284
 29   19_release_1_3.rst          global route  +17.5     0         n/a       0                11,019 [c]  21,901      n/a
 29   19_release_1_3.rst          routed, GDS   +26.4     0         +2.1      0                pass [h]    21,901      66,284
+31   20_release_1_4.rst          global route  +10.8     0         n/a       0                17,479 [c]  21,890      n/a
+31   20_release_1_4.rst          routed, GDS   +18.9     0         +0.7      0                pass [h]    21,890      66,213
 ===  ==========================  ============  ========  ========  ========  ===============  ==========  ==========  ======
 
 Runs 08 and 09 are probes of the global router on placed databases without
@@ -118,6 +120,9 @@ now comes from its sign-off run. Run 29 is record 19, the clean run of
 release 1.3, whose rows are read as run 28's: every M9 strap is a supply
 pin, and its placement, routing and figures are run 28's but for the
 static drop. runs/signoff.csv comes from its sign-off run, unchanged.
+Run 30, a trial of VSS straps near the column ends, was routed only and
+has no row (record 19, section 11). Run 31 is record 20, the clean run of
+release 1.4 from the repaired RTL, with run 29's flow.
 Runs 18 and 19 took run 17's netlist and floorplan. Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
 placed without the routability loop, which gives the only overflow
 estimate. Run 06 is the committed settings on the latest RTL, with no

@@ -52,7 +52,7 @@ move. "sign-off (bench)" is that group of the run's sign-off run.
 | Standard-cell area | (not a limit) | 9,322.7 um2, 80.7 um2 of spares included | 9,333.5 um2 | run 31 sign-off, runs/signoff.csv | recorded |
 | Placed cells | (not a limit) | 66,213, 637 spares included | 66,284 | run 31, make check-slvt | recorded |
 | Spare cells | about 1% of placed cells, every cell within 25 um of an island | 49 islands, 637 cells (0.96%), reach 20.6 um | reach 20.5 um | run 31, make check-spares | met |
-| Metal-only ECO on the spares | SIGNOFF PASS with base layers, pins, outline and logic frozen | ECO_ROW_14 | SIGNOFF PASS, frozen 4 of 4, 4 nets rerouted in 52 s; clock spacing 0.378 um | run 31's final database: make eco-metal, make signoff-eco | ECO_STATE |
+| Metal-only ECO on the spares | SIGNOFF PASS with base layers, pins, outline and logic frozen | SIGNOFF PASS, frozen 4 of 4, 4 nets rerouted in 41 s; new wires 0.360 um or more from clock wires under a rule (rule 0.036 um) | SIGNOFF PASS, frozen 4 of 4, 4 nets rerouted in 52 s; clock spacing 0.378 um | run 31's final database: make eco-metal, make signoff-eco | met |
 | Hold cells | fewer than 500 on scan hops (releases 1.2 and 1.3 also kept at most 1,697 in all) | 1,621, 473 on scan hops | 1,697, 417 on scan hops | run 31's global-routed database, make hold-cells | met |
 | Full-load standard-cell power | (no specification limit; releases 1.2 and 1.3 kept at most 24.120 mW) | 24.220 mW at SS | 24.120 mW | run 31, make signoff (check-power) | recorded; 0.100 mW over the earlier floor |
 | Setup slack at SS, 1.0 GHz | not negative (releases 1.2 and 1.3 also kept release 1.1's +20.2 ps) | +18.9 ps, routed and extracted | +26.4 ps | run 31 | met; 1.3 ps under the earlier floor |
@@ -67,7 +67,7 @@ move. "sign-off (bench)" is that group of the run's sign-off run.
 | SLVT share | at most 32% of cells | 1.6% (1,046 of 66,213) | 1.5% (1,024 of 66,284) | run 31 final netlist, make check-slvt | met |
 | Starting utilization, aspect | 52%, 1.25:1 | 52.1%, 1.251:1, floorplan settings unchanged since run 11 | same | run 11, scripts/check_floorplan.tcl | met |
 | Static IR drop | 3% per rail (locked); 2.5% aim of releases 1.2 and 1.3 | VSS 1.27% (8.0 mV), VDD 0.78% (4.9 mV); runs/drop_map_run31.png | VSS 1.31% (8.2 mV), VDD 0.78% (4.9 mV) | run 31 sign-off ir | met |
-| Supply pins | every M9 strap of both nets a pin, the abstract the same | HANDOFF_PINS | 20 VDD and 21 VSS shapes; abstract the same | run 31 final database and hand-off LEF | HANDOFF_STATE |
+| Supply pins | every M9 strap of both nets a pin, the abstract the same | every M9 strap a pin, 20 VDD and 21 VSS shapes, in the database and the abstract; M8 obstructed in the abstract; the read-back passes | 20 VDD and 21 VSS shapes; abstract the same | run 31 final database and hand-off LEF | met |
 | Idle power | at most 15% of full load | 12.9% (3.134 mW) | 12.9% (3.112 mW) | run 31, make signoff (check-power) | met |
 | Quarter-load power, row one only | at most 40% of full load | 30.7% (7.440 mW) | 30.6% (7.390 mW) | run 31, make signoff (check-power) | met |
 | Scan chains | at most 500 flops, one domain each | 32 chains of 290 to 310 flops | 292 to 309 | run 31, make check-chains | met |
@@ -127,7 +127,7 @@ check passing.
 `make ci` runs the model's tests, the vector check and the self-tests, then
 the bench with coverage and mutants, the operand bench and the flow through
 global placement with its checks. `make gds` and `make signoff` took 2 h 7 min at 12
-threads in run 31, and `make handoff` HANDOFF_TIME on the same build. The
+threads in run 31, and `make handoff` 20 min 48 s on the same build. The
 [implementation flow](doc/flow.rst) gives every make target with its run
 time and threads, the ECO stage's options, the metal-only ECO, the hand-off
 views and the memory that detailed route needs. `build/` holds the
