@@ -871,6 +871,6 @@ Finding  Run and check                                                Result
 57       run 31 sign-off (bench), test=link, test=ordering and        pass
          test=backpressure
 58       run 31 sign-off slack; make clock-crossings; no              pass; +0.72 ps hold at FF from
-         simulation, and sign-off leaves reset-domain crossings      cfg_clk to core_clk
+         simulation, and sign-off leaves reset-domain crossings       cfg_clk to core_clk
          unjudged
 =======  ===========================================================  ===============================
