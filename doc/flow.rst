@@ -333,8 +333,8 @@ adds the record check against runs/signoff.csv:
 
     signoff run signoff/iseran_fec.toml --release -j 8 --out build/signoff/release
 
-On run 28's build it ended SIGNOFF PASS in 20 min 59 s at 8 jobs, beside
-the hand-off (record 18, section 10).
+On run 31's build it ended SIGNOFF PASS in 15 min 22 s at 8 jobs, beside
+CI (record 20, section 6).
 
 6. Hand-off
 ===========
@@ -379,8 +379,8 @@ signoff``). The last step fails when a table of the integration notes that
 comes from these reports differs from what ``make handoff-notes`` writes
 from them.
 
-``make handoff NUM_CORES=6`` took 24 min 25 s on run 28's build, beside
-the metal-only ECO's sign-off run (record 18, section 10). ``HANDOFF_SOURCE``
+``make handoff NUM_CORES=6`` took 20 min 48 s on run 31's build, beside
+the metal-only ECO's sign-off run (record 20, section 6). ``HANDOFF_SOURCE``
 set to another run's results folder, with ``HANDOFF_FLOW`` left empty,
 builds the views of that database.
 
@@ -496,12 +496,13 @@ table.
 ==========================  ======================================================  ============================
 Target                      Run                                                     Time
 ==========================  ======================================================  ============================
+``eco-metal``               run 31's final database, ``NUM_CORES=4`` (record 20,    6 min 28 s, 41 s of it
+                            section 5)                                              routing
 ``eco-metal``               run 29's final database, ``NUM_CORES=4`` (record 19,    6 min 58 s, 52 s of it
                             section 5)                                              routing
-``eco-metal``               run 28's final database, ``NUM_CORES=4`` (record 18,    8 min 21 s, 67 s of it
-                            section 9)                                              routing
-``signoff-eco``             run 29's, 6 jobs (``SIGNOFF_JOBS``)                      19 min 54 s
-``signoff-eco``             run 28's, 6 jobs                                        20 min 51 s
+``signoff-eco``             run 31's, 6 jobs (``SIGNOFF_JOBS``), beside the          24 min 36 s
+                            hand-off
+``signoff-eco``             run 29's, 6 jobs                                        19 min 54 s
 ``eco-metal-variant``       the variant's steps, called by ``eco-metal``
 ``eco-metal-selftest``      the wire comparison and the clock clearance fail on     not timed, 1 thread
                             their bad cases

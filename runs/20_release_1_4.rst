@@ -285,7 +285,17 @@ the load path from the committed RX table to core copy 1, which is the
 block's worst hold path, and +12.80 ps from core_clk to cfg_clk (run 29:
 +12.3 ps at least in both directions).
 
-RELEASE_PENDING
+The release run, ``signoff run signoff/iseran_fec.toml --release -j 8
+--out build/signoff/release`` at 97b821a on the same build, ended as
+follows in 15 min 22 s, beside CI:
+
+::
+
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS iseran_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) passed on a clean clone of 33cf921 with an empty HOME in
+11 min 44 s (exit 0). The later commits change documents and runs/ only.
 
 7. Stage times
 ==============

@@ -77,7 +77,7 @@ move. "sign-off (bench)" is that group of the run's sign-off run.
 | Control outputs known after reset | none unknown | none unknown | same | run 31 final netlist, make check-xprop | met |
 | DRC, LVS, routing | clean | DRC 3 of 3, LVS 7 of 7, routing 5 of 5 | same | run 31 sign-off | met |
 | Sign-off | SIGNOFF PASS from one clean `make signoff` | SIGNOFF PASS, 28 groups, every project check passing | same | run 31: `make gds` and `make signoff` from an empty build folder | met |
-| Release run | nothing open | RELEASE_ROW | SIGNOFF PASS, 29 groups, record 23 of 23 | run 31: `signoff run --release` on the same build | RELEASE_STATE |
+| Release run | nothing open | SIGNOFF PASS, 29 groups, record 23 of 23 | SIGNOFF PASS, 29 groups, record 23 of 23 | run 31: `signoff run --release` on the same build | met |
 | Clean build to sign-off, run time | about 4 hours (closure) | 2 h 7 min at 12 threads, 1 h 44 min to GDS | 2 h 22 min | run 31 | met on this machine |
 
 ## Status
