@@ -99,6 +99,16 @@ module fec_rx_tracker (
     return result;
   endfunction
 
+  // Data fragments below count not yet received
+  function automatic logic [3:0] missing_count(input logic [13:0] bitmap, input logic [3:0] k);
+    logic [3:0] result;
+    result = 4'd0;
+    for (int j = 0; j < 14; j++) begin
+      result = result + {3'b000, ~bitmap[j] & (4'(j) < k)};
+    end
+    return result;
+  endfunction
+
   function automatic logic [1:0] encode(input logic [3:0] onehot);
     logic [1:0] result;
     result = 2'd0;
@@ -128,6 +138,7 @@ module fec_rx_tracker (
   logic [3:0] live;
   logic [3:0] parity_all;
   logic [3:0] parity_some;
+  logic [3:0] decodable;
   logic [3:0] closing;
   logic [3:0] expired_open;
 
@@ -137,6 +148,8 @@ module fec_rx_tracker (
     assign live[i]                 = (state[i] == OPEN) & ~expired[i];
     assign parity_all[i]           = live[i] & p_received[i] & (q_received[i] | (rows[i] != 2'd2));
     assign parity_some[i]          = live[i] & (p_received[i] | q_received[i]);
+    assign decodable[i]            = live[i] & (missing_count(received[i], count[i])
+                                                <= {2'b00, p_received[i]} + {2'b00, q_received[i]});
     assign closing[i]              = (state[i] == CLOSING);
     assign expired_open[i]         = (state[i] == OPEN) & expired[i];
     assign context_ids[16*i +: 16] = block_id[i];
@@ -281,10 +294,14 @@ module fec_rx_tracker (
   logic        complete_hit;
   logic        complete_new;
 
-  // A block whose parity has arrived was finished by the sender and can wait
-  // no longer for data, so it goes before a block that is still arriving
+  // Fragments are sprayed over many paths, so data can follow its parity. A
+  // block that misses no more data than it holds parity rows can be solved
+  // now; of the rest, a block with its parity is the likeliest to wait for
+  // data that was lost
   always_comb begin
-    if (|parity_all) begin
+    if (|decodable) begin
+      evict_pick = oldest_of(decodable, older);
+    end else if (|parity_all) begin
       evict_pick = oldest_of(parity_all, older);
     end else if (|parity_some) begin
       evict_pick = oldest_of(parity_some, older);
