@@ -429,7 +429,7 @@ Each open block has a timer that counts ``core_clk`` cycles from the cycle
 the block opened. It expires when it reaches or has passed the value of
 TX_TIMEOUT or RX_TIMEOUT, so a timeout written below a running timer expires
 the block at once. A value of 0 disables timeouts. A new TX_TIMEOUT or
-RX_TIMEOUT applies to every open block within two ``core_clk`` cycles of the
+RX_TIMEOUT applies to every open block within three ``core_clk`` cycles of the
 edge at which ``axil_bvalid`` of its write rises. A block opens in the cycle in
 which its first beat is accepted. This holds also for an RX first beat that
 is held while an evicted block is decoded (section 4.3), so the cycles of
