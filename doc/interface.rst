@@ -320,11 +320,15 @@ An RX block closes on the first of the following events:
 - a new block needs a context while four are open, which closes one of them
   (eviction).
 
-The evicted block is the oldest open block that has received all its parity
-rows. When no open block has, it is the oldest that has received P or Q, and
-otherwise the oldest open block. A block whose parity has arrived has been
-finished by the sender, so it is closed before a block that is still
-arriving.
+The evicted block is the oldest open block that misses no more data
+fragments than it has received parity rows, so that it can be solved now.
+When no open block can, it is the oldest that has received all its parity
+rows, then the oldest that has received P or Q, and otherwise the oldest
+open block. Fragments are sprayed over many paths, so a block's data can
+arrive after its parity. When every open block still waits for data or
+parity, more blocks are in flight than the four contexts serve: the evicted
+block is counted as unrecoverable, none of its missing fragments is
+rebuilt, and its later fragments are classed late.
 
 On a timeout or an eviction the missing data fragments are rebuilt when the
 following holds, and the block is counted as unrecoverable otherwise:

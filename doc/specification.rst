@@ -228,12 +228,12 @@ its k data fragments have arrived, when its timer expires, or when a fifth
 block arrives while four are open. A TX block opens only on fragment index 0,
 and its parity tag carries the number of data fragments actually coded. An
 RX block closes when all k data fragments have arrived, when its timer
-expires, or when a new block needs a slot. That evicts a block whose parity
-has arrived where there is one, since its sender has finished it, and the
-oldest open block otherwise (section 4.3 of the interface datasheet gives
-the order). The RX timeout resets 512 cycles longer than the TX timeout, so
-that the parity of a block closed by the TX timer reaches the receiver
-before its RX block expires.
+expires, or when a new block needs a slot. That evicts a block that can be
+solved at once where there is one, since fragments are sprayed over many
+paths and a block whose parity has arrived may still wait for data
+(section 4.3 of the interface datasheet gives the order). The RX timeout
+resets 512 cycles longer than the TX timeout, so that the parity of a block
+closed by the TX timer reaches the receiver before its RX block expires.
 
 History. Both trackers keep a closed-ID history of the 64 IDs from H-63 to H,
 where H is the highest ID opened and is itself included. The parity that
