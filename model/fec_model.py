@@ -530,17 +530,24 @@ class RxTracker(Tracker):
         return events
 
     def evicted(self):
-        """The oldest block with all its parity rows, else the oldest with
-        one of them, else the oldest. A block whose parity has arrived was
-        finished by the sender, while an older one may still be arriving."""
+        """The oldest block that misses no more data fragments than it holds
+        parity rows, else the oldest with all its parity rows, else the
+        oldest with one of them, else the oldest. Over a sprayed link data
+        can follow its parity, so a block with all its rows may still be
+        waiting for data."""
+        solvable = [context for context in self.contexts
+                    if len(self.missing(context)) <= len(context.parity)]
         finished = [context for context in self.contexts
                     if INDEX_P in context.parity
                     and (INDEX_Q in context.parity or context.rows != 2)]
         started = [context for context in self.contexts if context.parity]
-        for group in (finished, started):
+        for group in (solvable, finished, started):
             if group:
                 return min(group, key=lambda context: context.order)
         return self.oldest()
+
+    def missing(self, context):
+        return [index for index in range(context.k) if index not in context.received]
 
     def fold(self, context, tag, data):
         if tag.index == INDEX_P:

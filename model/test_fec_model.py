@@ -642,24 +642,47 @@ def carry(events, lost):
                 yield event.tag, event.data
 
 
-class LinkTest(unittest.TestCase):
-    """A sender and a receiver, with tx_out carried to rx_in in order."""
+def reorder(carried, first):
+    """The listed fragments in the listed order, then the rest as sent."""
+    rank = {key: position for position, key in enumerate(first)}
+    return sorted(carried, key=lambda item: rank.get((item[0].block, item[0].index), len(first)))
 
-    def send(self, sender, receiver, order, length, lost):
+
+def held_back(carried, key, places):
+    """One fragment falls behind the next few, one neighbour swap at a time."""
+    delivered = list(carried)
+    start = [(tag.block, tag.index) for tag, _ in delivered].index(key)
+    for position in range(start, start + places):
+        delivered[position], delivered[position + 1] = delivered[position + 1], delivered[position]
+    return delivered
+
+
+class LinkTest(unittest.TestCase):
+    """A sender and a receiver, with tx_out carried to rx_in in order or
+    reordered by a link."""
+
+    def send(self, sender, receiver, order, length, lost, link=None):
         """Send (block, index, k) in order, with flag 28 on every fragment
         that another index than 0 follows. Return the rebuilt fragments, with
         the fragment whose arrival rebuilt each, or None for a timeout."""
         rebuilt = {}
         self.unrecoverable = []
+        self.classes = {}
+        self.closes = []
+        sent = []
         for position, (block, index, k) in enumerate(order):
             following = order[position + 1:position + 2]
             flags = fec.FLAG_FIRST
             if following and following[0][1] != 0:
                 flags |= fec.FLAG_CONTINUES
             tag = fec.Tag(block, index, k, 2, flags)
-            for carried, data in carry(sender.fragment(tag, pattern(block, index, length)), lost):
-                for event in receiver.fragment(carried, data):
-                    self.record(rebuilt, event, (carried.block, carried.index))
+            sent += carry(sender.fragment(tag, pattern(block, index, length)), lost)
+
+        # The sender does not depend on the receiver, so the link can
+        # reorder the whole stream
+        for carried, data in link(sent) if link else sent:
+            for event in receiver.fragment(carried, data):
+                self.record(rebuilt, event, (carried.block, carried.index))
 
         # Every block still open at the receiver times out
         for context in list(receiver.contexts):
@@ -669,6 +692,10 @@ class LinkTest(unittest.TestCase):
         return rebuilt
 
     def record(self, rebuilt, event, cause):
+        if event.kind == "classify":
+            self.classes[(event.block, event.tag.index)] = event.detail
+        if event.kind == "close":
+            self.closes.append((event.block, event.detail, cause))
         if event.kind == "unrecoverable":
             self.unrecoverable.append(event.block)
         if event.kind == "rebuild":
@@ -746,38 +773,102 @@ class LinkTest(unittest.TestCase):
         self.assertEqual(receiver.counters["RX_LATE"], 6)
         self.assertEqual(receiver.counters["RX_CLOSED_EVICTED"], 1)
 
+    def test_sprayed_eviction_takes_solvable_block(self):
+        # Blocks A to E have h 2 and 8-beat fragments, A k 5 and B to E k 4.
+        # The parity of A and B overtakes A3 and A4, so when E0 needs a
+        # context, A holds both rows but misses three fragments, while B
+        # misses B2 alone.
+        a, b, c, d, e = range(18000, 18005)
+        sizes = {a: 5, b: 4, c: 4, d: 4, e: 4}
+        order = [(block, index, k) for block, k in sizes.items() for index in range(k)]
+        first = [(a, 0), (b, 0), (a, 1), (b, 1), (b, 3),
+                 (a, fec.INDEX_P), (a, fec.INDEX_Q), (b, fec.INDEX_P), (b, fec.INDEX_Q),
+                 (c, 0), (d, 0), (e, 0), (a, 3), (a, 4)]
+        sender = fec.TxTracker()
+        receiver = fec.RxTracker()
+        lost = {(a, 2), (b, 2)}
+        rebuilt = self.send(sender, receiver, order, 256, lost,
+                            link=lambda sent: reorder(sent, first))
 
-# Hand-worked: which block an RX eviction closes. Block 122 has both parity
-# rows and goes first, though 120 and 121 are older. With no block holding
-# all its rows, 121 (Q only) goes before 123 (P only), being older. Block
-# 124 has h 1, so P is all its rows and it goes before 120 and 123. Block 123
-# is then the only one with a parity row. Last, with no parity anywhere, the
-# oldest (120) goes, and its lost fragment 1 is not rebuilt.
+        self.assert_rebuilt(rebuilt, lost, 256)
+        self.assertEqual(rebuilt[(b, 2)][1], (e, 0))
+        self.assertEqual(rebuilt[(a, 2)][1], None)
+        self.assertEqual([self.classes[(a, index)] for index in (3, 4)], ["open", "open"])
+        self.assertEqual(sender.counters["TX_CLOSED_FILLED"], 5)
+        self.assertEqual(receiver.counters["RX_CLOSED_EVICTED"], 1)
+        self.assertEqual(receiver.counters["RX_LATE"], 6)
+
+    def test_sprayed_link_evicts_solvable_block_first(self):
+        # Four interleaved blocks of k 8 with 32-beat fragments. The link
+        # loses 231.4, 231.5 and 232.2, and 231.7 falls behind the parity of
+        # 231 and the first fragment of 235. Block 232 can then be solved
+        # and goes before the older 231, which still waits for 231.7.
+        # Block 236 later evicts 231, now short of 4 and 5 with P and Q.
+        order = [tuple(int(value) for value in item.split("."))
+                 for item in SPRAYED_ORDER.split()]
+        remaining = {233: 3, 234: 3, 235: 1, 236: 1}
+        order += [(block, index) for index in range(1, 8)
+                  for block, start in remaining.items() if index >= start]
+        sender = fec.TxTracker()
+        receiver = fec.RxTracker()
+        lost = {(231, 4), (231, 5), (232, 2)}
+        rebuilt = self.send(sender, receiver, [(block, index, 8) for block, index in order],
+                            1024, lost, link=lambda sent: held_back(sent, (231, 7), 3))
+
+        self.assert_rebuilt(rebuilt, lost, 1024)
+        evictions = [(block, cause) for block, reason, cause in self.closes if reason == "evicted"]
+        self.assertEqual(evictions, [(232, (235, 0)), (231, (236, 0))])
+        self.assertEqual(self.classes[(231, 7)], "open")
+        self.assertEqual(sender.counters["TX_CLOSED_EVICTED"], 0)
+        self.assertEqual(receiver.counters["RX_LATE"], 8)
+
+
+# Sender order up to the first fragment of 236, each index k - 1 followed by
+# the block's P and Q
+SPRAYED_ORDER = """
+231.0 232.0 231.1 232.1 231.2 232.2 231.3 232.3
+233.0 231.4 232.4 234.0 231.5 232.5 233.1 232.6
+234.1 232.7 231.6 233.2 231.7 235.0 234.2 236.0
+"""
+
+
+# Hand-worked: which block an RX eviction closes. Block 123 misses only
+# fragment 2 and holds Q, so it can be solved now and goes first, although
+# 122 holds both rows and 120 to 122 are older. Block 122, short of three
+# fragments with P and Q, then goes before 120 (no parity) and 121 (P only).
+# Block 124 has h 1, so P is all its rows and it also goes before 121. A
+# parity count of 2 leaves 125 short of fragment 1 alone, which P rebuilds,
+# so 125 goes before 121 too. Then 121 goes, having P, and last the
+# oldest, 120.
 RX_EVICTION_CASE = """
 block 120  2  32 32
-block 121  2  32 32
-block 122  2  32 32
-block 123  2  32 32
-block 124  1  32 32
-block 125  2  32 32
+block 121  2  32 32 32
+block 122  2  32 32 32 32
+block 123  2  32 32 32
+block 124  1  32 32 32
+block 125  2  32 32 32 32
 block 126  2  32 32
 block 127  2  32 32
 block 128  2  32 32
-rx 120 0        -> new
-rx 121 0        -> new
-rx 121 Q        -> open
-rx 122 0        -> new
-rx 122 P        -> open
-rx 122 Q        -> open
-rx 123 0        -> new
-rx 123 P        -> open
-rx 124 0        -> new ; close 122 evicted ; rebuild 122.1
-rx 125 0        -> new ; close 121 evicted ; rebuild 121.1
-rx 124 P        -> open
-rx 126 0        -> new ; close 124 evicted ; rebuild 124.1
-rx 127 0        -> new ; close 123 evicted ; rebuild 123.1
-rx 128 0        -> new ; close 120 evicted ; unrecoverable 120 rows
-counters RX_DATA_FOLDED=9 RX_PARITY_FOLDED=5 RX_CLOSED_EVICTED=5 RX_REBUILT=4 RX_UNRECOVERABLE=1
+block 129  2  32 32
+rx 120 0         -> new
+rx 121 0         -> new
+rx 121 P         -> open
+rx 122 0         -> new
+rx 122 P         -> open
+rx 122 Q         -> open
+rx 123 0         -> new
+rx 123 1         -> open
+rx 123 Q         -> open
+rx 124 0         -> new ; close 123 evicted ; rebuild 123.2
+rx 124 P         -> open
+rx 125 0         -> new ; close 122 evicted ; unrecoverable 122 rows
+rx 126 0         -> new ; close 124 evicted ; unrecoverable 124 rows
+rx 125 P count=2 -> open
+rx 127 0         -> new ; close 125 evicted ; rebuild 125.1
+rx 128 0         -> new ; close 121 evicted ; unrecoverable 121 rows
+rx 129 0         -> new ; close 120 evicted ; unrecoverable 120 rows
+counters RX_DATA_FOLDED=11 RX_PARITY_FOLDED=6 RX_CLOSED_EVICTED=6 RX_REBUILT=2 RX_UNRECOVERABLE=4
 """
 
 
@@ -785,7 +876,7 @@ class EvictionTest(unittest.TestCase):
 
     def test_rx_eviction_order(self):
         runner = SequenceRunner(self, fec.RxTracker())
-        self.assertEqual(runner.run_lines(text_lines(RX_EVICTION_CASE), describe_rx), 14)
+        self.assertEqual(runner.run_lines(text_lines(RX_EVICTION_CASE), describe_rx), 17)
 
 
 if __name__ == "__main__":
