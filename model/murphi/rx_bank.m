@@ -167,6 +167,20 @@ begin
   return ctx[s].rcv[FP] & (ctx[s].rcv[D0] != ctx[s].rcv[D1]);
 end;
 
+-- Eviction order: solvable now, then P received, then none
+function evict_level(s: Slot): 0..2;
+var missing: 0..2;
+var rows: 0..1;
+begin
+  missing := 0;
+  if !ctx[s].rcv[D0] then missing := missing + 1; end;
+  if !ctx[s].rcv[D1] then missing := missing + 1; end;
+  rows := 0;
+  if ctx[s].rcv[FP] then rows := 1; end;
+  if missing <= rows then return 2; end;
+  return rows;
+end;
+
 function busy_count(): 0..SLOTS;
 var n: 0..SLOTS;
 begin
@@ -346,9 +360,24 @@ begin
         cur_fold   := false;
         undefine cur_slot;
         if !closing_exists() then
+          found := false;
           for o: Slot do
-            if ctx[o].st = Open & ctx[o].rank = 0 then ctx[o].st := Closing; end;
+            if ctx[o].st = Open then
+              if !found then
+                found := true;
+                s := o;
+              elsif evict_level(o) > evict_level(s)
+                    | (evict_level(o) = evict_level(s) & ctx[o].rank < ctx[s].rank) then
+                s := o;
+              end;
+            end;
           end;
+          cover "an eviction passes over an older block with parity that cannot be solved"
+            ctx[s].rank != 0 & evict_level(s) = 2
+            & exists o: Slot do ctx[o].st = Open & ctx[o].rank < ctx[s].rank & ctx[o].rcv[FP] end;
+          cover "an eviction passes over an older block without parity"
+            ctx[s].rank != 0 & evict_level(s) = 1;
+          ctx[s].st := Closing;
         end;
         empty_stage(next_t1);
       end;

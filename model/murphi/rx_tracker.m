@@ -115,9 +115,30 @@ begin
   return block_k(b);
 end;
 
--- Eviction order: all parity rows, then any, then none
-function parity_level(c: Context): 0..2;
+function missing_count(c: Context): 0..2;
+var n: 0..2;
 begin
+  n := 0;
+  if !c.rcv[D0] then n := n + 1; end;
+  if c.k = 2 & !c.rcv[D1] then n := n + 1; end;
+  return n;
+end;
+
+function row_count(c: Context): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  if c.rcv[FP] then n := n + 1; end;
+  if c.rcv[FQ] then n := n + 1; end;
+  return n;
+end;
+
+-- Eviction order: solvable now, then all parity rows, then any, then none.
+-- Level 2 is never reached here, because a block of k 2 or less with all
+-- its rows can always be solved.
+function evict_level(c: Context): 0..3;
+begin
+  if missing_count(c) <= row_count(c) then return 3; end;
   if c.rcv[FP] & (c.rcv[FQ] | block_rows(c.id) = 1) then return 2; end;
   if c.rcv[FP] | c.rcv[FQ] then return 1; end;
   return 0;
@@ -280,8 +301,9 @@ begin
 
   -- No free context, so the beat is held and an open block evicted unless
   -- a closing one will free its context first. The victim is the oldest
-  -- block with all its parity rows, else the oldest with one, else the
-  -- oldest.
+  -- block that misses no more data fragments than it holds parity rows,
+  -- else the oldest with all its parity rows, else the oldest with one,
+  -- else the oldest.
   in_st   := InHold;
   in_id   := id;
   in_frag := f;
@@ -292,16 +314,19 @@ begin
         if !found then
           found  := true;
           victim := o;
-        elsif parity_level(ctx[o]) > parity_level(ctx[victim])
-              | (parity_level(ctx[o]) = parity_level(ctx[victim]) & ctx[o].rank < ctx[victim].rank) then
+        elsif evict_level(ctx[o]) > evict_level(ctx[victim])
+              | (evict_level(ctx[o]) = evict_level(ctx[victim]) & ctx[o].rank < ctx[victim].rank) then
           victim := o;
         end;
       end;
     end;
-    cover "an eviction passes over an older block that lacks a parity row"
-      ctx[victim].rank != 0 & parity_level(ctx[victim]) = 2;
+    cover "an eviction passes over an older block with parity that cannot be solved"
+      ctx[victim].rank != 0 & evict_level(ctx[victim]) = 3
+      & exists o: Slot do
+          ctx[o].st = Open & ctx[o].rank < ctx[victim].rank & (ctx[o].rcv[FP] | ctx[o].rcv[FQ])
+        end;
     cover "an eviction passes over an older block without parity"
-      ctx[victim].rank != 0 & parity_level(ctx[victim]) = 1;
+      ctx[victim].rank != 0 & evict_level(ctx[victim]) = 1;
     close_context(victim);
   end;
 end;
