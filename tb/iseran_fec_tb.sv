@@ -1270,9 +1270,22 @@ module iseran_fec_tb;
     end
   endfunction
 
-  // Eviction takes the oldest block with every parity row, then the oldest
-  // with any parity row, then the oldest
+  function automatic int rx_missing(RxBlock block);
+    int missing;
+    missing = 0;
+    for (int j = 0; j < block.k; j++) begin
+      if (!block.received[j]) missing++;
+    end
+    return missing;
+  endfunction
+
+  // Eviction takes the oldest block that can be solved now, then the oldest
+  // with every parity row, then the oldest with any, then the oldest
   function automatic RxBlock rx_evict_choice();
+    foreach (rx_blocks[i]) begin
+      if (rx_missing(rx_blocks[i]) <= int'(rx_blocks[i].received[14]) + int'(rx_blocks[i].received[15]))
+        return rx_blocks[i];
+    end
     foreach (rx_blocks[i]) begin
       if (rx_blocks[i].received[14] && (rx_blocks[i].received[15] || rx_blocks[i].h != 2)) return rx_blocks[i];
     end
@@ -3332,41 +3345,77 @@ module iseran_fec_tb;
       eviction_tiers(base + 16'h1C0);
     endtask
 
-    // Four RX blocks of k 4, h 2 are open and a fifth opens. Block 1 has P
-    // alone in the first round and Q alone in the second, the others no
-    // parity, so block 1 is evicted. In the third round block 1 has P alone
-    // and block 2 both rows, so block 2 is evicted. The evicted block loses
-    // data 1, which must be rebuilt; the others complete.
+    // Four RX blocks of k 4, h 2 hold data 0 and a fifth opens. Before it,
+    // blocks 1 and 2 take the fragments of their round, parity before data
+    // where both come. A block that misses no more data than it holds parity
+    // rows goes first, then one with both rows, then one with a row, then the
+    // oldest. The rounds:
+    //   0  1 has P and misses data 1                        evicts 1
+    //   1  1 has Q and misses data 1                        evicts 1
+    //   2  1 as in round 0, 2 has both rows and misses 1    evicts 1
+    //   3  1 has P, 2 both rows, each missing three         evicts 2
+    //   4  1 has P and misses three, the others no parity   evicts 1
+    //   5  1 both rows missing three, 2 both rows missing 2 and 3   evicts 2
+    //   6  1 both rows missing three, 2 P and misses 3      evicts 2
+    //   7  as 6, with 2 of k 6 whose P codes 3, missing 2   evicts 2
+    //   8  no parity anywhere                               evicts 0
+    // A solvable evicted block must be rebuilt; the others complete.
     static task automatic eviction_tiers(int base);
-      for (int round = 0; round < 3; round++) begin
+      logic [15:0] extra [9][3] = '{'{16'h0000, 16'h400C, 16'h0000}, '{16'h0000, 16'h800C, 16'h0000},
+                                    '{16'h0000, 16'h400C, 16'hC00C}, '{16'h0000, 16'h4000, 16'hC000},
+                                    '{16'h0000, 16'h4000, 16'h0000}, '{16'h0000, 16'hC000, 16'hC002},
+                                    '{16'h0000, 16'hC000, 16'h4006}, '{16'h0000, 16'hC000, 16'h4002},
+                                    '{16'h0000, 16'h0000, 16'h0000}};
+      int          choice [9] = '{1, 1, 1, 2, 1, 2, 2, 2, 0};
+      logic [15:0] solved [9] = '{16'h0002, 16'h0002, 16'h0002, 16'h0000, 16'h0000, 16'h000C, 16'h0008, 16'h0004,
+                                  16'h0000};
+
+      for (int round = 0; round < 9; round++) begin
         SenderBlock  blocks [5];
         logic [15:0] sent [5];
+        int          whole [5];
         int          evicted;
         int          id;
 
         id = base + 8 * round;
-        evicted = round == 2 ? 2 : 1;
+        evicted = choice[round];
         for (int b = 0; b < 5; b++) begin
-          blocks[b] = make_block(id + b, 4, 2, '{64}, table_current[RX]);
-          sent[b] = 16'h0001;
+          if (round == 7 && b == 2) begin
+            blocks[b] = make_block(id + b, 6, 2, '{64}, table_current[RX], 3);
+            whole[b] = 3;
+          end else begin
+            blocks[b] = make_block(id + b, 4, 2, '{64}, table_current[RX]);
+            whole[b] = 4;
+          end
+          sent[b] = 16'h0001 | (b < 3 ? extra[round][b] : 16'h0000);
         end
         for (int b = 0; b < 4; b++) rx_send(blocks[b], 0);
-        sent[1] |= round == 1 ? 16'h800C : 16'h400C;
-        if (round == 2) sent[2] |= 16'hC00C;
         for (int b = 1; b < 3; b++) begin
-          for (int j = 1; j < 16; j++) begin
+          for (int j = 14; j < 16; j++) begin
+            if (sent[b][j]) rx_send(blocks[b], j);
+          end
+          for (int j = 1; j < 14; j++) begin
             if (sent[b][j]) rx_send(blocks[b], j);
           end
         end
         rx_send(blocks[4], 0);
         for (int b = 0; b < 5; b++) begin
-          for (int j = 1; j < 4; j++) begin
+          for (int j = 1; j < whole[b]; j++) begin
             if (b != evicted && !sent[b][j]) rx_send(blocks[b], j);
           end
         end
         wait_rx_closed();
         drain();
-        check_rebuilt("eviction order", blocks[evicted].fragment[1]);
+
+        for (int j = 0; j < 14; j++) begin
+          string name;
+          name = $sformatf("eviction order, round %0d", round);
+          if (solved[round][j]) begin
+            check_rebuilt(name, blocks[evicted].fragment[j]);
+          end else if (rebuilt_fragment.exists(16 * (id + evicted) + j)) begin
+            fail($sformatf("%s: block %04h index %0d rebuilt, the block cannot be solved", name, id + evicted, j));
+          end
+        end
       end
     endtask
 
