@@ -1798,6 +1798,9 @@ module iseran_fec_tb;
     else rx_source.push(loop_fragment, 0);
   endfunction
 
+  // rx_out class of the last fragment of each block and index
+  int           rx_out_class [int];
+
   // Rebuilt fragments by block and index, and the cycle of their first beat
   Capture       rebuilt_fragment [int];
   longint       rebuilt_cycle [int];
@@ -2205,7 +2208,8 @@ module iseran_fec_tb;
     if (core_rst_n) begin
       if (tx_out_tvalid === 1'b1 && tx_out_tready) tx_output_beat();
       if (rx_out_tvalid === 1'b1 && rx_out_tready) begin
-        void'(frame_beat(1, rx_out_tuser, rx_out_tlast));
+        if (frame_beat(1, rx_out_tuser, rx_out_tlast))
+          rx_out_class[16 * int'(rx_out_tuser[15:0]) + int'(rx_out_tuser[19:16])] = rx_out_tuser[27:26];
         compare_data_beat(1, rx_expect, rx_out_tdata, rx_out_tkeep, rx_out_tuser, rx_out_tlast, rx_latency_max);
       end
       if (rx_rebuild_tvalid === 1'b1 && rx_rebuild_tready) rebuild_output_beat();
@@ -4661,6 +4665,7 @@ module iseran_fec_tb;
       rx_source.backlog_max = 0;
       evictions_together(16'h1200);
       report_backlog("four blocks evicted one after the other");
+      eviction_sprayed();
     endtask
 
     static task automatic report_backlog(string scenario);
@@ -4753,6 +4758,100 @@ module iseran_fec_tb;
       loopback = 1'b0;
       check_rebuilt("eviction with four blocks in flight", blocks[1].fragment[2], deadline);
       check_rebuilt("eviction with four blocks in flight", blocks[0].fragment[2]);
+    endtask
+
+    // Five blocks sprayed over the link, from both domains' reset state:
+    // A (k 5) and B to E (k 4), h 2, 8-beat fragments, losing A2 and B2.
+    // One beat is offered in every cycle, counted from A0:
+    //   0 A0, 8 B0, 16 A1, 24 B1, 32 B3, 40 A P, 48 A Q, 56 B P, 64 B Q,
+    //   72 C0, 80 D0, 88 E0, then A3, A4 and C, D and E with parity first.
+    // E0 finds A with both rows but three fragments still on the way, and B
+    // missing only B2 with both rows. B must be evicted and B2 rebuilt
+    // within the eviction stall, A must stay open so that A3 and A4 are
+    // folded, and A2 is rebuilt when A's timer expires.
+    static task automatic eviction_sprayed();
+      // decimal IDs 18000 to 18004
+      localparam int FIRST_ID = 18000;
+      // The eviction stall of one 8-beat loss is 29 cycles
+      localparam int STALL_BOUND = 100;
+      int         order_block [29] = '{0, 1, 0, 1, 1, 0, 0, 1, 1, 2, 3, 4, 0, 0,
+                                       2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 4, 4, 4, 4, 4};
+      int         order_index [29] = '{0, 0, 1, 1, 3, 14, 15, 14, 15, 0, 0, 0, 3, 4,
+                                       14, 15, 1, 2, 3, 14, 15, 1, 2, 3, 14, 15, 1, 2, 3};
+      int         counts [5] = '{5, 4, 4, 4, 4};
+      int         expected [RX_COUNTERS] = '{19, 10, 0, 0, 3, 1, 1, 2, 0, 0};
+      SenderBlock blocks [5];
+      RxBlock     opened;
+      longint     first_cycle;
+      longint     last_open;
+      int         waited;
+
+      drain();
+      rx_source.pace = 0;
+
+      // both domains reset together
+      wait_cfg_drive();
+      next_core_rst_n = 1'b0;
+      next_cfg_rst_n = 1'b0;
+      model_cfg_reset();
+      model_core_reset();
+      wait_cycles(8);
+      wait_cfg_drive();
+      next_core_rst_n = 1'b1;
+      next_cfg_rst_n = 1'b1;
+      core_ready_cycle = cycle + 2;
+      cfg_ready_cycle = cycle + 4;
+      host_quiet = 6;
+      wait_cycles(12);
+      check_read(REG_TX_TIMEOUT, 32'(TX_DEFAULT_TIMEOUT));
+      check_read(REG_RX_TIMEOUT, 32'(RX_DEFAULT_TIMEOUT));
+      check_table(REG_RX_COMMITTED, default_table());
+      rx_sender_copy = 0;
+
+      for (int b = 0; b < 5; b++) begin
+        blocks[b] = make_block(FIRST_ID + b, counts[b], 2, '{256}, default_table());
+        rx_out_class.delete(16 * (FIRST_ID + b) + 3);
+        rx_out_class.delete(16 * (FIRST_ID + b) + 4);
+      end
+      foreach (order_block[i]) rx_send(blocks[order_block[i]], order_index[i]);
+
+      // acceptance of A0 and E0
+      waited = 0;
+      first_cycle = -1;
+      last_open = -1;
+      while (last_open < 0 && waited < 1000) begin
+        @(sample_event);
+        opened = rx_find(FIRST_ID);
+        if (opened != null && first_cycle < 0) first_cycle = opened.open_cycle;
+        opened = rx_find(FIRST_ID + 4);
+        if (opened != null) last_open = opened.open_cycle;
+        waited++;
+      end
+      if (first_cycle < 0 || last_open < 0) begin
+        fail("sprayed eviction: blocks A and E never opened");
+        return;
+      end
+      if (last_open - first_cycle != 88)
+        fail($sformatf("bench: sprayed eviction, E0 accepted %0d cycles after A0, the sequence needs 88",
+                       last_open - first_cycle));
+
+      wait_rx_closed();
+      drain();
+      if (rebuilt_cycle.exists(16 * (FIRST_ID + 1) + 2))
+        $display("sprayed eviction: E0 accepted in cycle %0d, B2 rebuilt %0d cycles later", last_open,
+                 rebuilt_cycle[16 * (FIRST_ID + 1) + 2] - last_open);
+      check_rebuilt("sprayed eviction", blocks[1].fragment[2], last_open + STALL_BOUND);
+      check_rebuilt("sprayed eviction", blocks[0].fragment[2]);
+      for (int j = 3; j < 5; j++) begin
+        int key;
+        key = 16 * FIRST_ID + j;
+        if (!rx_out_class.exists(key)) fail($sformatf("sprayed eviction: block A index %0d never left rx_out", j));
+        else if (rx_out_class[key] != CLASS_OPEN)
+          fail($sformatf("sprayed eviction: block A index %0d left rx_out in class %0d, expected open", j,
+                         rx_out_class[key]));
+      end
+      for (int i = 0; i < RX_COUNTERS; i++)
+        check_read(REG_RX_COUNTERS + 12'(4 * i), 32'(expected[i]));
     endtask
 
     // Eight TX blocks go round to RX, each losing two data fragments. RX
