@@ -3347,6 +3347,7 @@ module iseran_fec_tb;
       timer_contexts(base + 16'h160);
       parity_queue_order(base + 16'h1A0);
       eviction_tiers(base + 16'h1C0);
+      eviction_age(base + 16'h210);
     endtask
 
     // Four RX blocks of k 4, h 2 hold data 0 and a fifth opens. Before it,
@@ -3421,6 +3422,35 @@ module iseran_fec_tb;
           end
         end
       end
+    endtask
+
+    // Contexts out of age order: block 0 completes and block 4 takes its
+    // context, the lowest. Blocks 1 and 4 then both miss data 1 with P, and
+    // the fifth open block must evict block 1, the older, not block 4.
+    static task automatic eviction_age(int base);
+      SenderBlock blocks [6];
+      int         solvable [2] = '{1, 4};
+
+      for (int b = 0; b < 6; b++) blocks[b] = make_block(base + b, 4, 2, '{64}, table_current[RX]);
+      for (int b = 0; b < 4; b++) rx_send(blocks[b], 0);
+      for (int j = 1; j < 4; j++) rx_send(blocks[0], j);
+      rx_send(blocks[4], 0);
+      foreach (solvable[i]) begin
+        rx_send(blocks[solvable[i]], 14);
+        rx_send(blocks[solvable[i]], 2);
+        rx_send(blocks[solvable[i]], 3);
+      end
+      rx_send(blocks[5], 0);
+      for (int b = 2; b < 6; b++) begin
+        for (int j = 1; j < 4; j++) begin
+          if (b != 4 || j == 1) rx_send(blocks[b], j);
+        end
+      end
+      wait_rx_closed();
+      drain();
+      check_rebuilt("eviction by age", blocks[1].fragment[1]);
+      if (rebuilt_fragment.exists(16 * (base + 4) + 1))
+        fail($sformatf("eviction by age: block %04h index 1 rebuilt, it should have completed", base + 4));
     endtask
 
     // Four interleaved TX blocks of 32-beat fragments, with flag 28 on every
