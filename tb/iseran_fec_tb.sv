@@ -4875,10 +4875,11 @@ module iseran_fec_tb;
       for (int j = 3; j < 5; j++) begin
         int key;
         key = 16 * FIRST_ID + j;
-        if (!rx_out_class.exists(key)) fail($sformatf("sprayed eviction: block A index %0d never left rx_out", j));
+        if (!rx_out_class.exists(key))
+          fail($sformatf("sprayed eviction: block %04h index %0d never left rx_out", FIRST_ID, j));
         else if (rx_out_class[key] != CLASS_OPEN)
-          fail($sformatf("sprayed eviction: block A index %0d left rx_out in class %0d, expected open", j,
-                         rx_out_class[key]));
+          fail($sformatf("sprayed eviction: block %04h index %0d left rx_out in class %0d, expected open (1)", FIRST_ID,
+                         j, rx_out_class[key]));
       end
       for (int i = 0; i < RX_COUNTERS; i++)
         check_read(REG_RX_COUNTERS + 12'(4 * i), 32'(expected[i]));
