@@ -661,6 +661,21 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        behind it takes one value of the reset at an edge.
      - sign-off crossings and slack (the flops' paths are timed between
        the related clocks); no simulation
+   * - 59
+     - Fragments are sprayed over many paths, so a block's data can arrive
+       after its parity. The receiver evicted the oldest block with all its
+       parity rows even while it still awaited more data than its parity
+       rebuilds, and a younger block that could be solved at once kept its
+       context. Blocks A to E (h 2, A with k 5, B to E with k 4, A2 and B2
+       lost, the parity of A and B ahead of A3 and A4): E0 evicted A with
+       three fragments missing, A3 and A4 were classed late and A2 was
+       never rebuilt, and B2 was rebuilt only when B's timer expired.
+     - high
+     - Eviction takes first the oldest open block that misses no more data
+       fragments than it has received parity rows, then the order of
+       finding 57 (fec_rx_tracker).
+     - test=link (eviction_sprayed); test=ordering (eviction_tiers, with
+       parity ahead of data); reference model and Murphi RX models
 
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding
@@ -669,8 +684,8 @@ sign-off run of the routed block (run 14), findings 32 to 34 from the
 routing and sign-off of run 18, finding 35 from the hand-off of run 20,
 findings 36 to 43 from the hold-cell and hand-off work after release
 1.0, findings 44 to 50 from the work on release 1.2, findings 51 to
-54 from the work on release 1.3, and findings 55 to 58 from the work on
-release 1.4.
+54 from the work on release 1.3, findings 55 to 58 from the work on
+release 1.4, and finding 59 from the work on release 1.5.
 
 3. Budget recomputation
 =======================
