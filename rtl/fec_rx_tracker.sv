@@ -99,16 +99,6 @@ module fec_rx_tracker (
     return result;
   endfunction
 
-  // Data fragments below count not yet received
-  function automatic logic [3:0] missing_count(input logic [13:0] bitmap, input logic [3:0] k);
-    logic [3:0] result;
-    result = 4'd0;
-    for (int j = 0; j < 14; j++) begin
-      result = result + {3'b000, ~bitmap[j] & (4'(j) < k)};
-    end
-    return result;
-  endfunction
-
   function automatic logic [1:0] encode(input logic [3:0] onehot);
     logic [1:0] result;
     result = 2'd0;
@@ -132,6 +122,7 @@ module fec_rx_tracker (
   logic             copy       [4];
   logic [4:0]       last_beat  [4];
   logic             expired    [4];
+  logic             solvable   [4];
   logic [3:0][3:0]  older;    // [i][j] set when context i opened before j
 
   logic [3:0] free_map;
@@ -148,8 +139,7 @@ module fec_rx_tracker (
     assign live[i]                 = (state[i] == OPEN) & ~expired[i];
     assign parity_all[i]           = live[i] & p_received[i] & (q_received[i] | (rows[i] != 2'd2));
     assign parity_some[i]          = live[i] & (p_received[i] | q_received[i]);
-    assign decodable[i]            = live[i] & (missing_count(received[i], count[i])
-                                                <= {2'b00, p_received[i]} + {2'b00, q_received[i]});
+    assign decodable[i]            = live[i] & solvable[i];
     assign closing[i]              = (state[i] == CLOSING);
     assign expired_open[i]         = (state[i] == OPEN) & expired[i];
     assign context_ids[16*i +: 16] = block_id[i];
@@ -332,6 +322,37 @@ module fec_rx_tracker (
   assign complete_hit = &(received_after | ~in_block);
   assign complete_new = tag_data & (tag_count == 4'd1);
 
+  // Whether the parity rows received so far rebuild every missing data
+  // fragment, kept with the context so that eviction reads one flag
+  logic [13:0] missing_after;
+  logic        missing_some;
+  logic        missing_two;
+  logic        missing_three;
+  logic [1:0]  rows_after;
+  logic        solvable_after;
+  logic        solvable_new;
+
+  assign missing_after = ~received_after & in_block;
+
+  always_comb begin
+    missing_some  = 1'b0;
+    missing_two   = 1'b0;
+    missing_three = 1'b0;
+    for (int j = 0; j < 14; j++) begin
+      missing_three = missing_three | (missing_after[j] & missing_two);
+      missing_two   = missing_two | (missing_after[j] & missing_some);
+      missing_some  = missing_some | missing_after[j];
+    end
+  end
+
+  assign rows_after     = {1'b0, hit_p | tag_p} + {1'b0, hit_q | tag_q};
+  assign solvable_after = (rows_after == 2'd2) ? ~missing_three :
+                          (rows_after == 2'd1) ? ~missing_two : ~missing_some;
+
+  // A new block holds one fragment: k missing after a parity row, k - 1
+  // after data, which leaves it complete or open with no row
+  assign solvable_new   = (tag_count <= {3'b000, ~tag_data});
+
   // ==========================================================================
   // Per-context events of this cycle
   // ==========================================================================
@@ -446,6 +467,7 @@ module fec_rx_tracker (
     logic [15:0] timer_q;
     logic        expired_q;
     logic [4:0]  last_beat_q;
+    logic        solvable_q;
 
     fec_clock_gate u_field_gate (
       .clk         (clk),
@@ -463,11 +485,13 @@ module fec_rx_tracker (
         received_q <= tag_onehot;
         p_q        <= tag_p;
         q_q        <= tag_q;
+        solvable_q <= solvable_new;
       end else if (hit_here[i]) begin
         count_q    <= lowered_count;
         received_q <= received_after;
         p_q        <= p_q | tag_p;
         q_q        <= q_q | tag_q;
+        solvable_q <= solvable_after;
       end
     end
 
@@ -516,6 +540,7 @@ module fec_rx_tracker (
     assign p_received[i] = p_q;
     assign q_received[i] = q_q;
     assign expired[i]    = expired_q;
+    assign solvable[i]   = solvable_q;
     assign last_beat[i]  = last_beat_q;
   end
 
