@@ -3348,6 +3348,7 @@ module iseran_fec_tb;
       parity_queue_order(base + 16'h1A0);
       eviction_tiers(base + 16'h1C0);
       eviction_age(base + 16'h210);
+      eviction_solvable(base + 16'h220);
     endtask
 
     // Four RX blocks of k 4, h 2 hold data 0 and a fifth opens. Before it,
@@ -3452,6 +3453,96 @@ module iseran_fec_tb;
       if (rebuilt_fragment.exists(16 * (base + 4) + 1))
         fail($sformatf("eviction by age: block %04h index 1 rebuilt, it should have completed", base + 4));
     endtask
+
+    // Whether a block can be solved, where only part of its data has come.
+    // Rounds 0 and 1: block 1 holds P and data 0 and 1 with 2 and 3 still on
+    // the way (h 2, then h 1), and block 2 holds P and data 0 to 2 and has
+    // lost 3. The fifth block must evict block 2, and block 1 completes.
+    // Round 2: block 0 holds data 0, P and Q with three on the way, and block
+    // 1 (k 1, h 1) opens with P and has lost its data. The fifth block must
+    // evict block 1, whose data is P itself, and block 0 completes.
+    static task automatic eviction_solvable(int base);
+      int older_rows [2] = '{2, 1};
+
+      for (int round = 0; round < 3; round++) begin
+        SenderBlock blocks [5];
+        int         evicted;
+        int         lost;
+        int         kept;
+        int         first_late;
+        int         id;
+
+        id = base + 8 * round;
+        for (int b = 0; b < 5; b++) begin
+          if (b == 1 && round < 2) blocks[b] = make_block(id + b, 4, older_rows[round], '{64}, table_current[RX]);
+          else if (b == 1) blocks[b] = make_block(id + b, 1, 1, '{64}, table_current[RX]);
+          else blocks[b] = make_block(id + b, 4, 2, '{64}, table_current[RX]);
+        end
+
+        // four open blocks, then the fifth
+        if (round < 2) begin
+          evicted = 2;
+          lost = 3;
+          kept = 1;
+          first_late = 2;
+          for (int b = 0; b < 4; b++) rx_send(blocks[b], 0);
+          rx_send(blocks[1], 14);
+          rx_send(blocks[1], 1);
+          rx_send(blocks[2], 14);
+          rx_send(blocks[2], 1);
+          rx_send(blocks[2], 2);
+        end else begin
+          evicted = 1;
+          lost = 0;
+          kept = 0;
+          first_late = 1;
+          rx_send(blocks[0], 0);
+          rx_send(blocks[1], 14);
+          rx_send(blocks[2], 0);
+          rx_send(blocks[3], 0);
+          rx_send(blocks[0], 14);
+          rx_send(blocks[0], 15);
+        end
+        rx_send(blocks[4], 0);
+
+        // the rest of every block that stays open
+        for (int j = first_late; j < blocks[kept].k; j++) rx_send(blocks[kept], j);
+        for (int b = 0; b < 5; b++) begin
+          if (b != evicted && b != kept) begin
+            for (int j = 1; j < blocks[b].k; j++) rx_send(blocks[b], j);
+          end
+        end
+        wait_rx_closed();
+        drain();
+        check_eviction($sformatf("solvable eviction, round %0d", round), blocks[evicted], lost, blocks[kept],
+                       first_late);
+      end
+    endtask
+
+    // The evicted block's lost fragment must start on rx_rebuild before the
+    // eviction stall of one loss ends, 2L + 13 cycles from the cycle after
+    // the fifth block's first beat, and the block kept open must fold the
+    // data that follows
+    static function automatic void check_eviction(string name, SenderBlock evicted, int lost, SenderBlock kept,
+                                                  int first_late);
+      longint deadline;
+
+      if (!rx_closed_at.exists(evicted.id)) begin
+        fail($sformatf("bench: %s, block %04h never closed in the model", name, evicted.id));
+        return;
+      end
+      deadline = rx_closed_at[evicted.id] + 1 + 2 * evicted.fragment[lost].beats() + 13;
+      check_rebuilt(name, evicted.fragment[lost], deadline);
+      for (int j = first_late; j < kept.k; j++) begin
+        int key;
+        key = 16 * kept.id + j;
+        if (!rx_out_class.exists(key))
+          fail($sformatf("%s: block %04h index %0d never left rx_out", name, kept.id, j));
+        else if (rx_out_class[key] != CLASS_OPEN)
+          fail($sformatf("%s: block %04h index %0d left rx_out in class %0d, expected open (1)", name, kept.id, j,
+                         rx_out_class[key]));
+      end
+    endfunction
 
     // Four interleaved TX blocks of 32-beat fragments, with flag 28 on every
     // tlast beat that a fragment of index 1 or more follows. From the second
