@@ -3461,10 +3461,13 @@ module iseran_fec_tb;
     // Round 2: block 0 holds data 0, P and Q with three on the way, and block
     // 1 (k 1, h 1) opens with P and has lost its data. The fifth block must
     // evict block 1, whose data is P itself, and block 0 completes.
+    // Round 3: block 0 holds data 0 and 1 and no parity, and block 1 holds P
+    // and data 0, 1 and 3 and has lost 2. The fifth block must evict block 1,
+    // and block 0 takes its parity and the rest of its data and completes.
     static task automatic eviction_solvable(int base);
       int older_rows [2] = '{2, 1};
 
-      for (int round = 0; round < 3; round++) begin
+      for (int round = 0; round < 4; round++) begin
         SenderBlock blocks [5];
         int         evicted;
         int         lost;
@@ -3475,7 +3478,7 @@ module iseran_fec_tb;
         id = base + 8 * round;
         for (int b = 0; b < 5; b++) begin
           if (b == 1 && round < 2) blocks[b] = make_block(id + b, 4, older_rows[round], '{64}, table_current[RX]);
-          else if (b == 1) blocks[b] = make_block(id + b, 1, 1, '{64}, table_current[RX]);
+          else if (b == 1 && round == 2) blocks[b] = make_block(id + b, 1, 1, '{64}, table_current[RX]);
           else blocks[b] = make_block(id + b, 4, 2, '{64}, table_current[RX]);
         end
 
@@ -3491,7 +3494,7 @@ module iseran_fec_tb;
           rx_send(blocks[2], 14);
           rx_send(blocks[2], 1);
           rx_send(blocks[2], 2);
-        end else begin
+        end else if (round == 2) begin
           evicted = 1;
           lost = 0;
           kept = 0;
@@ -3502,10 +3505,24 @@ module iseran_fec_tb;
           rx_send(blocks[3], 0);
           rx_send(blocks[0], 14);
           rx_send(blocks[0], 15);
+        end else begin
+          evicted = 1;
+          lost = 2;
+          kept = 0;
+          first_late = 2;
+          for (int b = 0; b < 4; b++) rx_send(blocks[b], 0);
+          rx_send(blocks[1], 14);
+          rx_send(blocks[1], 1);
+          rx_send(blocks[1], 3);
+          rx_send(blocks[0], 1);
         end
         rx_send(blocks[4], 0);
 
         // the rest of every block that stays open
+        if (round == 3) begin
+          rx_send(blocks[kept], 14);
+          rx_send(blocks[kept], 15);
+        end
         for (int j = first_late; j < blocks[kept].k; j++) rx_send(blocks[kept], j);
         for (int b = 0; b < 5; b++) begin
           if (b != evicted && b != kept) begin
