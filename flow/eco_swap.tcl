@@ -185,6 +185,175 @@ foreach inst [balance_buffers] {
 }
 puts "eco: $balance_swaps cfg_clk balance buffers to SLVT, cfg_clk $balance ps from core_clk at SS"
 
+# ============================================================================
+# Port-register skew: faster clock cells above late port registers
+# ============================================================================
+
+# Sign-off holds every core_clk port register within 50 ps of the mean
+# register arrival at SS. A gate that the tree hung one buffer lower than
+# its neighbours can land past that after routing (run 33: the operand
+# gate of TX lane 7 in group 2 behind a leaf buffer of its own, its eight
+# registers 53.4 ps after the mean). Each late port register's clock
+# cells, from the register up, take the faster flavour while every
+# register below the cell arrives at least port_floor ps after the mean,
+# so that no register that is near the mean moves. The swaps stop once
+# the latest port register lies port_target ps or less after the mean.
+set port_limit  50.0
+set port_target 40.0
+set port_floor  20.0
+
+proc core_arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set arrivals [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $arrivals
+}
+
+proc arrival_mean {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A register whose data input comes from an input port or whose output
+# reaches an output port. Clock, reset and scan ports are left out.
+proc is_port_register {inst} {
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin_name [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ([$iterm isInputSignal] && $pin_name ne "D")} {
+      continue
+    }
+    set pin [get_pins -quiet "$name/$pin_name"]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      foreach start [get_fanin -to $pin -flat -startpoints_only] {
+        if {[get_property -quiet $start direction] eq "input"
+            && [get_name $start] ni {core_clk cfg_clk core_rst_n cfg_rst_n scan_en test_mode}} {
+          return 1
+        }
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach end [get_fanout -from $pin -flat -endpoints_only] {
+        if {[get_property -quiet $end direction] eq "output"} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Registers below a clock cell, through buffers and clock gates
+proc clock_sinks {inst} {
+  set sinks {}
+  set cells [list $inst]
+  while {[llength $cells]} {
+    set cell  [lindex $cells 0]
+    set cells [lrange $cells 1 end]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set below [$load getInst]
+        set master [[$below getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+          lappend cells $below
+        } elseif {[[$below getMaster] isSequential]} {
+          lappend sinks "[string map {\\ ""} [$below getName]]/[[$load getMTerm] getName]"
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# The buffers and clock gates above a register, nearest first
+proc clock_drivers {inst} {
+  set drivers {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [$cell findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$cell findITerm CLK]
+    } else {
+      break
+    }
+    lappend drivers $cell
+  }
+  return $drivers
+}
+
+set port_swaps 0
+set arrivals [core_arrivals]
+set mean [arrival_mean $arrivals]
+set late {}
+dict for {pin ps} $arrivals {
+  if {$ps > $mean + $port_target} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} [file dirname $pin]]]
+    if {$inst ne "NULL" && [is_port_register $inst]} {
+      lappend late [list $ps $inst]
+    }
+  }
+}
+set port_worst [expr {[llength $late] ? [lindex [lsort -real -decreasing -index 0 $late] 0 0] - $mean : 0.0}]
+puts [format "eco: %d core_clk port registers over %.0f ps after the mean at SS, latest %.1f ps" \
+  [llength $late] $port_target $port_worst]
+foreach item [lsort -real -decreasing -index 0 $late] {
+  set inst [lindex $item 1]
+  set pin "[string map {\\ ""} [$inst getName]]/CLK"
+  foreach cell [clock_drivers $inst] {
+    if {[dict get $arrivals $pin] <= $mean + $port_target} {
+      break
+    }
+    set below [clock_sinks $cell]
+    set earliest [tcl::mathfunc::min {*}[lmap sink $below {
+      expr {[dict exists $arrivals $sink] ? [dict get $arrivals $sink] : 1e9}
+    }]]
+    if {$earliest < $mean + $port_floor} {
+      break
+    }
+    set master [[$cell getMaster] getName]
+    if {[flavour $master] ne "L"} {
+      continue
+    }
+    set faster [twin $master SL]
+    if {$faster eq ""} {
+      continue
+    }
+    $cell swapMaster $faster
+    incr port_swaps
+    set arrivals [core_arrivals]
+    set mean [arrival_mean $arrivals]
+    puts [format "eco: %s to %s over %d registers, %s at %.1f ps after the mean" \
+      [$cell getName] [$faster getName] [llength $below] $pin [expr {[dict get $arrivals $pin] - $mean}]]
+  }
+}
+set port_worst 0.0
+foreach item $late {
+  set pin "[string map {\\ ""} [[lindex $item 1] getName]]/CLK"
+  set port_worst [expr {max($port_worst, [dict get $arrivals $pin] - $mean)}]
+}
+puts [format "eco: %d port-register clock cells to SLVT, latest of those port registers %.1f ps after the mean at SS" \
+  $port_swaps $port_worst]
+if {$port_worst > $port_limit} {
+  utl::error FLW 966 "eco: a core_clk port register still arrives [format %.1f $port_worst] ps after the mean, over $port_limit ps"
+}
+
 # The resizer's swap move alone: no buffer, no sizing, no pin swap. It
 # works on the flow SDC, and the sign-off sessions judge what it leaves.
 if {[eco_worst $before setup] < $setup_target} {
