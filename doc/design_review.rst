@@ -675,7 +675,8 @@ run that covers each one. Runs of the testbench are written as test=NAME.
        fragments than it has received parity rows, then the order of
        finding 57 (fec_rx_tracker).
      - test=link (eviction_sprayed); test=ordering (eviction_tiers, with
-       parity ahead of data); reference model and Murphi RX models
+       parity ahead of data, and eviction_solvable); reference model and
+       Murphi RX models
 
 Findings 11 to 16 are the lesser points of the review. Findings 17 to 23
 come from a second review of the plan, after the first synthesis, finding
@@ -888,4 +889,23 @@ Finding  Run and check                                                Result
 58       run 31 sign-off slack; make clock-crossings; no              pass; +0.72 ps hold at FF from
          simulation, and sign-off leaves reset-domain crossings       cfg_clk to core_clk
          unjudged
+=======  ===========================================================  ===============================
+
+10. Coverage in release 1.5
+===========================
+
+Finding 59 changed the RTL after release 1.4. The following table gives
+the run of release 1.5 that covers it and its result. "Run 33" is ``make
+gds`` of 3c85e7c and ``make signoff`` at a9cdd4e on the same build, with
+the hand-off and the release run (runs/21_release_1_5.rst). On release
+1.4's RTL, test=link fails in eviction_sprayed and test=ordering in
+eviction_tiers, which stops that run before eviction_solvable (record 21,
+section 2). Findings 1 to 58 are covered by the same groups and checks of
+run 33 as of run 31, and each passed.
+
+=======  ===========================================================  ===============================
+Finding  Run and check                                                Result
+=======  ===========================================================  ===============================
+59       run 33 sign-off (bench), test=link and test=ordering;        pass
+         make test-model (CI); make model at 90313e2
 =======  ===========================================================  ===============================

@@ -142,28 +142,28 @@ beside the release run (record 19, section 10). CI aims at 20 minutes.
 
 Each flow target brings the stages before it up to date first, and
 ``make`` alone runs ``make place``. Every stage runs at ``NUM_CORES``
-threads. The stages and their times in runs 31 and 29 at the default 12
-threads, from a clean checkout with an empty build folder (record 20,
-section 7, and record 19, section 7), are given in the following table.
+threads. The stages and their times in runs 33 and 31 at the default 12
+threads, from a clean checkout with an empty build folder (record 21,
+section 8, and record 20, section 7), are given in the following table.
 
 ==================  ======================================================  ============  ============
-Target              Stage                                                   Run 31        Run 29
+Target              Stage                                                   Run 33        Run 31
 ==================  ======================================================  ============  ============
-``netlist``         synthesis to the canonical netlist                      2 min, with   1 min, with
+``netlist``         synthesis to the canonical netlist                      1 min, with   2 min, with
                                                                             ``synth``     ``synth``
 ``synth``           synthesis database with the corners
 ``floorplan``       outline, pins, scan replacement, macros, power grid     2 min         2 min
                     and supply pins
-``global-place``    global placement, scan stitch, spare-cell islands,      3 min         3 min
+``global-place``    global placement, scan stitch, spare-cell islands,      4 min         3 min
                     supply connections
 ``place``           resizing and detailed placement                         4 min         4 min
-``cts``             clock tree, chains restitched by clock leaf, hold       8 min         8 min
+``cts``             clock tree, chains restitched by clock leaf, hold       7 min         8 min
                     repair
-``global-route``    global route with the extraction's RC on the clock      9 min         8 min
+``global-route``    global route with the extraction's RC on the clock      8 min         9 min
                     nets, repair
-``route``           detailed route                                          65 min        80 min
-``eco``             ECO stage (section 4)                                   8 min         8 min
-``final``           final report                                            4 min, with   5 min, with
+``route``           detailed route                                          65 min        65 min
+``eco``             ECO stage (section 4)                                   7 min         8 min
+``final``           final report                                            4 min, with   4 min, with
                                                                             ``gds``       ``gds``
 ``gds``             GDS from the final DEF, each path split at its bare
                     wire ends
@@ -173,13 +173,13 @@ Target              Stage                                                   Run 
 ``timing``          functional timing of the placed block at SS by unit     not timed     not timed
 ==================  ======================================================  ============  ============
 
-The flow took 1 h 44 min from the checkout to GDS in run 31, whose
-detailed route shared the machine with one ``make ci`` at 3 threads, and
-1 h 58 min in run 29, whose global and detailed route shared it with
-trials of the metal-only ECO. Run 31's detailed route left 17,479
-violations after its first iteration and none after the seventh. The GDS step splits the DEF's paths before each wire end
-without extension (flow/def_wire_ends.py), so that the GDS keeps the
-router's wire ends.
+The flow took 1 h 42 min from the checkout to GDS in run 33, whose first
+15 minutes shared the machine with one ``make ci`` at 3 threads and a
+testbench at 2, and 1 h 44 min in run 31. Run 33's detailed route left
+17,889 violations after its first iteration and none after the sixth.
+The GDS step splits the DEF's paths before each wire end without
+extension (flow/def_wire_ends.py), so that the GDS keeps the router's
+wire ends.
 
 3.2 Memory
 ----------
@@ -237,6 +237,10 @@ Swap                        Cells                                               
 ==========================  ==================================================  ======================
 cfg_clk balance             balance buffers to SLVT while cfg_clk arrives       7.5 ps
                             more than 7.5 ps after core_clk
+port-register skew          clock cells above core_clk port registers more      40 ps, 20 ps
+                            than 40 ps after the mean to SLVT, from the
+                            register up, while every register below the cell
+                            is 20 ps or more after the mean
 setup target                cells on paths under 22 ps of setup at SS to SLVT   ``ECO_SETUP_TARGET``
 hold                        hold misses to LVT where setup keeps its margin
 leakage                     SLVT data cells whose paths keep 40 ps at SS to     ``ECO_RECOVER_FLOOR``
@@ -250,7 +254,11 @@ below the lower of its value before them and 22 ps). The leakage swaps
 leave clock-network cells, flops, spare cells and the cfg_clk balance row
 alone. In run 28 the stage made 5 setup swaps (+11.93 to +26.43 ps at SS)
 and 1,816 leakage swaps, with no hold swap, in 8 minutes at 12 threads
-(record 18, section 4).
+(record 18, section 4). In run 33 it made 11 port-register clock swaps
+(53.4 to 38.9 ps after the mean), 17 setup swaps (+5.5 to +25.1 ps at SS),
+1 hold swap and 1,641 leakage swaps in 6 min 27 s (record 21, section 4).
+The stage stops with an error when a port register stays more than 50 ps
+after the mean.
 
 ``ECO=auto`` extracts the routed database and times each mode SDC at SS,
 TT and FF in an OpenROAD session of its own, up to six at once by
@@ -275,18 +283,20 @@ then runs ``signoff run signoff/iseran_fec.toml`` in both modes at every
 corner, followed by the project's own checks on the final netlist and
 database. Every check runs even after one fails, and the target fails if
 any did. A miss stands in signoff/pending with its figure. The parts of
-run 31's ``make gds`` and ``make signoff NUM_CORES=12 SIGNOFF_JOBS=9
-SIGNOFF_ARGS=--record`` and run 29's ``make signoff NUM_CORES=12
-SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` took the times of the following
-table (record 20, section 7, and record 19, section 7).
+run 33's ``make gds`` at 3c85e7c and ``make signoff NUM_CORES=12
+SIGNOFF_JOBS=9 SIGNOFF_ARGS=--record`` at a9cdd4e, which ran the ECO
+stage, the final report and the GDS again, and of run 31's ``make gds``
+and ``make signoff`` took the times of the following table (record 21,
+section 8, and record 20, section 7).
 
 =================================  ===============  ===============  ==============
-Part                               Run 31           Run 29           Threads, jobs
+Part                               Run 33           Run 31           Threads, jobs
 =================================  ===============  ===============  ==============
-flow to GDS (section 3.1)          1 h 44 min       1 h 58 min       12
-sign-off run                       15 min           16 min           9 and 12 jobs
+flow to GDS (section 3.1)          1 h 42 min       1 h 44 min       12
+ECO stage to GDS, again            10 min           not run          12
+sign-off run                       12 min           15 min           9 jobs
 project checks                     8 min            8 min            see 5.2
-whole ``make signoff``             2 h 7 min        2 h 22 min 4 s   12
+whole ``make signoff``             31 min           23 min           12
 =================================  ===============  ===============  ==============
 
 The sign-off run runs at ``SIGNOFF_JOBS=6`` by default.
@@ -333,8 +343,8 @@ adds the record check against runs/signoff.csv:
 
     signoff run signoff/iseran_fec.toml --release -j 8 --out build/signoff/release
 
-On run 31's build it ended SIGNOFF PASS in 15 min 22 s at 8 jobs, beside
-CI (record 20, section 6).
+On run 33's build it ended SIGNOFF PASS in 18 min 2 s at 8 jobs, beside
+CI (record 21, section 7).
 
 6. Hand-off
 ===========
@@ -379,8 +389,8 @@ signoff``). The last step fails when a table of the integration notes that
 comes from these reports differs from what ``make handoff-notes`` writes
 from them.
 
-``make handoff NUM_CORES=6`` took 20 min 48 s on run 31's build, beside
-the metal-only ECO's sign-off run (record 20, section 6). ``HANDOFF_SOURCE``
+``make handoff NUM_CORES=6`` took 18 min 32 s on run 33's build, beside
+the metal-only ECO and its sign-off run (record 21, section 7). ``HANDOFF_SOURCE``
 set to another run's results folder, with ``HANDOFF_FLOW`` left empty,
 builds the views of that database.
 
@@ -496,13 +506,13 @@ table.
 ==========================  ======================================================  ============================
 Target                      Run                                                     Time
 ==========================  ======================================================  ============================
+``eco-metal``               run 33's final database, ``NUM_CORES=3`` (record 21,    12 min, 54 s of it
+                            section 6), beside the project checks and hand-off      routing
 ``eco-metal``               run 31's final database, ``NUM_CORES=4`` (record 20,    6 min 28 s, 41 s of it
                             section 5)                                              routing
-``eco-metal``               run 29's final database, ``NUM_CORES=4`` (record 19,    6 min 58 s, 52 s of it
-                            section 5)                                              routing
-``signoff-eco``             run 31's, 6 jobs (``SIGNOFF_JOBS``), beside the          24 min 36 s
+``signoff-eco``             run 33's, 6 jobs (``SIGNOFF_JOBS``), beside the          18 min
                             hand-off
-``signoff-eco``             run 29's, 6 jobs                                        19 min 54 s
+``signoff-eco``             run 31's, 6 jobs, beside the hand-off                   24 min 36 s
 ``eco-metal-variant``       the variant's steps, called by ``eco-metal``
 ``eco-metal-selftest``      the wire comparison and the clock clearance fail on     not timed, 1 thread
                             their bad cases

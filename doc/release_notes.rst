@@ -6,10 +6,115 @@
 Iseran-FEC release notes
 ==========================
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
 1.1 Release
+-----------
+
+Release 1.5 repairs the RX eviction order for fragments that arrive in
+sprayed order, so that a receiver keeps a block that is still arriving
+while it holds one that can be solved at once. It comes from run 33
+(runs/21_release_1_5.rst): ``make gds`` on a clean checkout of 3c85e7c
+with an empty build folder (1 h 42 min to GDS), then ``make signoff
+SIGNOFF_ARGS=--record`` at a9cdd4e on the same build (31 min), which ran
+the ECO stage, the final report and the GDS again from the routed database
+and ended SIGNOFF PASS with every project check passing. a9cdd4e adds a
+step to the ECO stage for the port-register skew, which the first sign-off
+run missed (53.4 ps against 50 ps). The other commits between the two
+change the testbench and the documents. ``make eco-metal`` with ``make
+signoff-eco``, ``make handoff`` and ``signoff run signoff/iseran_fec.toml
+--release`` followed on the same build (record 21, sections 6 and 7).
+The flow is release 1.4's with that step.
+
+Release 1.4 stays buildable from 4b720dc (section 2.1): ``git checkout
+4b720dc``, ``make gds`` with an empty build folder, then ``make signoff``
+and ``make handoff``.
+
+1.2 Changes
+-----------
+
+- An RX eviction takes first the oldest open block that misses no more
+  data fragments than it has received parity rows, then the order of
+  release 1.4 (interface datasheet, section 4.3). When every open block
+  still waits for data or parity, the evicted block is counted
+  unrecoverable, none of its fragments is rebuilt, and its later
+  fragments are classed late.
+- A new TX_TIMEOUT or RX_TIMEOUT applies within three core_clk cycles of
+  the rise of axil_bvalid of its write (interface datasheet, section 4.4).
+  The design is unchanged, and the datasheet said two cycles, which holds
+  for RX_TIMEOUT alone.
+- The ECO stage takes the clock cells above core_clk port registers that
+  arrive more than 40 ps after the mean to the faster flavour
+  (implementation flow, section 4).
+- The testbench has a test of the sprayed case, which fails on release
+  1.4's RTL, and three more eviction cases. Its model of the design, the
+  reference model and both Murphi models of the RX side follow the new
+  order.
+
+The stall table, the MAC figures and the long-run rate of the datasheet
+do not change, since a decode still starts by eviction, in the same
+cycles.
+
+1.3 Contents
+------------
+
+The views of release 1.3 (section 3.3), written from run 33.
+
+1.4 Figures
+-----------
+
+Run 33 against run 31 (release 1.4):
+
+===============================  ==============================  ====================  ====================
+Figure                           Target                          Release 1.5 (run 33)  Release 1.4 (run 31)
+===============================  ==============================  ====================  ====================
+setup slack at SS                not negative                    +25.1 ps              +18.9 ps
+hold slack at FF, func           not negative                    +0.8 ps, one swap     +0.7 ps, no swap
+hold slack at FF, shift          not negative                    +0.8 ps, one swap     +0.7 ps, no swap
+hold cells, total                (no limit)                      1,608                 1,621
+full-load power, SS              (no limit)                      23.970 mW             24.220 mW
+quarter-load power               at most 40% of full load        7.250 mW, 30.2%       7.440 mW, 30.7%
+idle power                       at most 15% of full load        3.002 mW, 12.5%       3.134 mW, 12.9%
+static drop, VSS                 3% (2.5% aim)                   1.24%, 7.8 mV         1.27%, 8.0 mV
+static drop, VDD                 3% (2.5% aim)                   0.90%, 5.7 mV         0.78%, 4.9 mV
+port skew, core_clk              at most 50 ps                   39.1 ps               39.6 ps
+cells synthesized                                                56,647                57,313
+placed cells                                                     65,573                66,213
+SLVT share                       at most 32%                     1.7%                  1.6%
+die                              at most 40,000 um2              39,940 um2            39,973 um2
+metal-only ECO                   SIGNOFF PASS, frozen            SIGNOFF PASS, 4 of 4  SIGNOFF PASS, 4 of 4
+sign-off                         SIGNOFF PASS                    SIGNOFF PASS          SIGNOFF PASS
+===============================  ==============================  ====================  ====================
+
+The gated share (97.9%) is release 1.4's. Setup at SS is again above
+release 1.1's +20.2 ps, and full-load power is under release 1.2's
+24.120 mW. Neither is a target of the specification.
+
+1.5 Known limitations
+---------------------
+
+- The limitations of release 1.4 (section 2.5) stand, except where the
+  figures above replace them.
+- The eviction order counts fragments and parity rows. A block that it
+  takes as solvable is still unrecoverable when software has written a
+  table whose coefficients are zero or equal for the fragments that the
+  block misses.
+- The Murphi models show that each tier of the order is reached, but no
+  property checks which block is chosen.
+- The ECO stage made one hold swap under its 1.0 ps margin, where releases
+  1.2 to 1.4 made none. Hold at FF is +0.8 ps.
+
+1.6 Open items
+--------------
+
+- The open items of release 1.4 (section 2.6) stand. host_in keeps 705
+  hold cells.
+
+2. Release 1.4
+==============
+
+2.1 Release
 -----------
 
 Release 1.4 repairs four faults of the RTL that made the block rebuild wrong
@@ -26,11 +131,11 @@ input of a flow stage. ``make eco-metal`` with ``make signoff-eco``,
 followed on the same build (record 20, sections 5 and 6). The flow is
 release 1.3's.
 
-Release 1.3 stays buildable from 8d34518 (section 2.1): ``git checkout
+Release 1.3 stays buildable from 8d34518 (section 3.1): ``git checkout
 8d34518`` and ``make signoff SIGNOFF_JOBS=12`` with an empty build folder,
 then ``make handoff``.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 - A core reset alone keeps the core copies of each table, the TX current
@@ -56,12 +161,12 @@ then ``make handoff``.
   statements that the design did not meet and state fourteen behaviours
   that they left open.
 
-1.3 Contents
+2.3 Contents
 ------------
 
-The views of release 1.3 (section 2.3), written from run 31.
+The views of release 1.3 (section 3.3), written from run 31.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 Run 31 against run 29 (release 1.3):
@@ -91,10 +196,10 @@ release 1.1's +20.2 ps, which releases 1.2 and 1.3 kept as a floor, and
 full-load power is 0.100 mW over release 1.2's 24.120 mW. Neither is a
 target of the specification.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
-- The limitations of release 1.3 (section 2.5) stand.
+- The limitations of release 1.3 (section 3.5) stand.
 - The repair of the reset crossing has no simulation that fails without
   it, since the faulty outcome needs a reset pin to change between clock
   edges.
@@ -102,16 +207,16 @@ target of the specification.
   the floors that releases 1.2 and 1.3 kept, and the causes were not
   traced.
 
-1.6 Open items
+2.6 Open items
 --------------
 
-- The open items of release 1.3 (section 2.6) stand. host_in keeps 596
+- The open items of release 1.3 (section 3.6) stand. host_in keeps 596
   hold cells.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 hands the same block to the NIC top level with one definition
@@ -130,11 +235,11 @@ integration notes written from run 29's hand-off, the records and the
 documents. The function, the ports, the registers and the testbench are
 those of release 1.2.
 
-Release 1.2 stays buildable from ee2aa11 (section 3.1): ``git checkout
+Release 1.2 stays buildable from ee2aa11 (section 4.1): ``git checkout
 ee2aa11`` and ``make signoff SIGNOFF_JOBS=12`` with an empty build folder
 (about 2 h 15 min at 12 threads), then ``make handoff``.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 - Every M9 strap of both supply nets is a pin (flow/supply_pins.tcl), 20
@@ -158,13 +263,13 @@ ee2aa11`` and ``make signoff SIGNOFF_JOBS=12`` with an empty build folder
 - The README is short, and the flow's detail is a chapter of its own
   (doc/flow.rst).
 
-2.3 Contents
+3.3 Contents
 ------------
 
-The views of release 1.2 (section 3.3), written from run 29. The LEF
+The views of release 1.2 (section 4.3), written from run 29. The LEF
 abstract's supply pins are the database's M9 pins, and M8 is obstructed.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 Run 29 against run 28 (release 1.2):
@@ -192,10 +297,10 @@ sign-off                         SIGNOFF PASS                    SIGNOFF PASS   
 The placed cells (66,284), the area (9,333.5 um2), the SLVT share (1.5%),
 the gated share (97.9%) and the clock figures are those of release 1.2.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
-- The limitations of release 1.2 (section 3.5) stand, except the static
+- The limitations of release 1.2 (section 4.5) stand, except the static
   drop, the metal-only ECO's spacing to clock wires and the buffer ECO.
 - The VSS rails of the columns between the SRAM pairs meet a VSS strap
   only in their middle, where the block's worst drop (8.2 mV) lies.
@@ -204,19 +309,19 @@ the gated share (97.9%) and the clock figures are those of release 1.2.
 - Sign-off's ir check needs extracted wires, so a grid change is judged
   on a routed database only.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 - A VSS strap near each end of the column rails, judged by a routed run.
 - host_in keeps 644 hold cells; the fourth attempt (an early tap for its
   stage-1 gates) was not made.
-- The NIC's points of section 5.5 are still open.
+- The NIC's points of section 6.5 are still open.
 - signoff/pending is empty at the release.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 hands the same block to the NIC top level with spare cells in
@@ -233,9 +338,9 @@ runs/signoff.csv from run 28, the integration notes written from its
 hand-off, the hold-drift report's input file, the records and the
 documents. The function, the ports, the registers and the testbench are
 those of release 1.1. Release 1.1 stays buildable from 98f3270 (section
-4.1).
+5.1).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 - Islands of spare cells in the base layers: 49 islands of 13 cells each
@@ -269,16 +374,16 @@ those of release 1.1. Release 1.1 stays buildable from 98f3270 (section
 - ``make clock-crossings`` times the core_clk and cfg_clk crossings apart,
   in each direction and mode, at SS and FF.
 
-3.3 Contents
+4.3 Contents
 ------------
 
-The views of release 1.1 (section 4.3), written from run 28, with the
+The views of release 1.1 (section 5.3), written from run 28, with the
 derates in every Liberty view, and in addition ``iseran_fec_spares.rpt``
 (the spare cells by island, with places and kinds) and
 ``iseran_fec_ir.rpt`` (the static drop of each rail from the sign-off
 run), both listed in MANIFEST.txt.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 Run 28 against run 23 (release 1.1):
@@ -315,10 +420,10 @@ leakage, 0.009 mW. The placed cells and the area include the 637 spare
 cells (80.7 um2). The hold cells are ``make hold-cells`` on the
 global-routed database.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
-- The limitations of release 1.1 (section 4.5) stand, except the
+- The limitations of release 1.1 (section 5.5) stand, except the
   underated views, the figures of the integration notes and the
   crossings, which are now timed apart (record 18, section 7).
 - The static drop is 2.59% on VSS, under the 3% limit but over the 2.5%
@@ -331,20 +436,20 @@ global-routed database.
 - The buffer ECO (``ECO=1``) still reroutes the whole block and is not
   usable.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 - The static drop against 2.5%: a third attempt, a pin on every M9
   strap, changes the block's pins.
 - host_in keeps 644 hold cells; the fourth attempt (an early tap for its
   stage-1 gates) was not made.
-- The NIC's points of section 5.5 are still open.
+- The NIC's points of section 6.5 are still open.
 - signoff/pending is empty at the release.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 hands the same block to the NIC top level with the hold cells
@@ -357,14 +462,14 @@ project check passing, then ``make handoff`` on the same build, then
 23 figures with runs/signoff.csv). 36f1f5c adds only runs/signoff.csv
 from run 23. The function, the ports, the registers and the testbench are
 those of release 1.0. Release 1.0 stays buildable from commit 9100ed0
-(section 5.1).
+(section 6.1).
 
 Release 1.1 is rebuilt from 98f3270 with an empty build folder by ``git
 checkout 98f3270``, ``make signoff SIGNOFF_JOBS=12`` (about 1 h 40 min at
 12 threads on this machine) and ``make handoff``; a rebuild made so in
 the work on release 1.2 gave run 23's figures (record 17).
 
-4.2 Changes
+5.2 Changes
 -----------
 
 - The scan chains are restitched after the clock tree and before its hold
@@ -386,10 +491,10 @@ the work on release 1.2 gave run 23's figures (record 17).
   early, read back and compared with the flat block.
 - The README picture's pin labels no longer overlap on the west edge.
 
-4.3 Contents
+5.3 Contents
 ------------
 
-The views of release 1.0 (section 5.2), written from run 23, and in
+The views of release 1.0 (section 6.2), written from run 23, and in
 addition:
 
 =========================================  ============================================
@@ -400,7 +505,7 @@ File                                       Contents
 ``iseran_fec_shift_model_vs_flat.rpt``     shift-mode views against the flat block
 =========================================  ============================================
 
-4.4 Figures
+5.4 Figures
 -----------
 
 Run 23 against run 20 (release 1.0):
@@ -434,10 +539,10 @@ The hold cells are ``make hold-cells`` on the global-routed database; the
 power figures are the project's power check on the final netlist and
 SPEF at SS (standard cells only).
 
-4.5 Known limitations
+5.5 Known limitations
 ---------------------
 
-- The limitations of release 1.0 (section 5.4) stand, except the hold
+- The limitations of release 1.0 (section 6.4) stand, except the hold
   cells and the binding crossing: hold at FF is now +1.4 ps on a scan hop
   between two leaf groups (func) and on the scan_in[0] port path (shift).
 - The static IR drop is 2.92%, closer to the 3% limit than 1.0's 2.45%.
@@ -447,20 +552,20 @@ SPEF at SS (standard cells only).
   views against the flat block, power and IR drop) are release 1.0's;
   run 23's hand-off reports hold 1.1's.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 - host_in takes 719 hold cells; three attempts to clock its stage-1
   registers earlier were not kept (runs/14_hold_cells.rst).
 - Global route's clock estimate is 20 to 31 ps later than the
   extraction and adds 350 hold cells.
-- The NIC's points of section 5.5 are still open.
+- The NIC's points of section 6.5 are still open.
 - signoff/pending is empty at the release.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 hands ``iseran_fec``, the erasure-coding engine of one 200G
@@ -486,7 +591,7 @@ checkout 9100ed0``, ``make signoff SIGNOFF_JOBS=12`` (about 5 hours at 12
 threads) and ``make handoff``. Later commits change the flow, so the same
 commands on them give another layout.
 
-5.2 Contents
+6.2 Contents
 ------------
 
 The release contains the views given in the following table.
@@ -515,7 +620,7 @@ insertion delays, the reset behavior, the IR-drop share and the open
 questions for the NIC. The interface datasheet specifies the ports and
 registers.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The figures of the release are given in the following table, all from run
@@ -545,7 +650,7 @@ The clock insertion delays, the port windows at each corner and the
 comparison of the timing views with the flat block are in the integration
 notes (sections 3.2, 4.2 and 5.2), also from run 20.
 
-5.4 Known limitations
+6.4 Known limitations
 ---------------------
 
 - Hold inside the block is +1.1 ps at FF, on a crossing from a core_clk
@@ -576,7 +681,7 @@ notes (sections 3.2, 4.2 and 5.2), also from run 20.
   the four hours that the closure aimed at; detailed route is 2 h 57 min
   of it.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 - The NIC has still to confirm the points of section 14 of the integration

@@ -57,6 +57,10 @@ Run  Record                      Stage         WNS ps    TNS ns    Hold ps   Ove
 29   19_release_1_3.rst          routed, GDS   +26.4     0         +2.1      0                pass [h]    21,901      66,284
 31   20_release_1_4.rst          global route  +10.8     0         n/a       0                17,479 [c]  21,890      n/a
 31   20_release_1_4.rst          routed, GDS   +18.9     0         +0.7      0                pass [h]    21,890      66,213
+32   21_release_1_5.rst          global route  +12.1     0         n/a       0                n/a         n/a         n/a
+32   21_release_1_5.rst          routed, GDS   +23.3     0         +3.8      0                pass [h]    n/a         66,551
+33   21_release_1_5.rst          global route  +14.3     0         n/a       0                17,889 [c]  21,868      n/a
+33   21_release_1_5.rst          routed, GDS   +25.1     0         +0.8      0                pass [h]    21,868      65,573
 ===  ==========================  ============  ========  ========  ========  ===============  ==========  ==========  ======
 
 Runs 08 and 09 are probes of the global router on placed databases without
@@ -122,7 +126,12 @@ pin, and its placement, routing and figures are run 28's but for the
 static drop. runs/signoff.csv comes from its sign-off run, unchanged.
 Run 30, a trial of VSS straps near the column ends, was routed only and
 has no row (record 19, section 11). Run 31 is record 20, the clean run of
-release 1.4 from the repaired RTL, with run 29's flow.
+release 1.4 from the repaired RTL, with run 29's flow. Runs 32 and 33
+are record 21, with run 31's flow. Run 32 laid out the first form of the
+eviction repair and failed sign-off on the die area alone (40,059 um2);
+its build folder was lost with the machine before its area and first
+router count were read, and its cell count is sign-off's placed cells.
+Run 33 is the clean run of release 1.5.
 Runs 18 and 19 took run 17's netlist and floorplan. Run 01 ran on empty units and has no meaningful timing. Runs 05 and 06
 placed without the routability loop, which gives the only overflow
 estimate. Run 06 is the committed settings on the latest RTL, with no
