@@ -3349,6 +3349,93 @@ module iseran_fec_tb;
       eviction_tiers(base + 16'h1C0);
       eviction_age(base + 16'h210);
       eviction_solvable(base + 16'h220);
+
+      // its IDs take H past 0x8000, so it comes last
+      taken_context_ready(16'h9A41);
+    endtask
+
+    // With every context taken, rx_in_tready stays high after the first beat
+    // of a fragment whose block holds a context, and is low for one cycle
+    // after the first beat of a late fragment (datasheet 4.3). Four blocks
+    // take the contexts and their fragments follow with a beat offered in
+    // every cycle, a late fragment of an earlier block among them. Fragments
+    // have two beats and no data is lost, so no other rule lowers tready.
+    // Every ID has bits 0 and 15 set, the end bits of the ID compare.
+    static task automatic taken_context_ready(int base);
+      SenderBlock  closed;
+      SenderBlock  blocks [4];
+      int          order [5] = '{14, 1, 15, 2, 3};
+      bit          started;
+      bit          low_due;
+      bit          after_first;
+      bit          late_seen;
+      logic [31:0] tag;
+      int          beat;
+      int          taken;
+      int          waited;
+
+      drain();
+      closed = make_block(base, 2, 1, '{64}, table_current[RX]);
+      rx_send(closed, 0);
+      rx_send(closed, 1);
+      wait_rx_closed();
+
+      // Opens, then P, data 1, Q, data 2 and data 3 of each block. The whole
+      // stream is queued at once, so that tvalid never drops.
+      for (int b = 0; b < 4; b++) begin
+        blocks[b] = make_block(base + 2 + 2 * b, 4, 2, '{64}, table_current[RX]);
+        rx_send(blocks[b], 0);
+      end
+      foreach (order[i]) begin
+        if (order[i] == 15) rx_send(closed, 1);
+        for (int b = 0; b < 4; b++) rx_send(blocks[b], order[i]);
+      end
+
+      started = 1'b0;
+      low_due = 1'b0;
+      after_first = 1'b0;
+      late_seen = 1'b0;
+      tag = '0;
+      beat = 0;
+      taken = 0;
+      waited = 0;
+      while (waited < DRAIN_CYCLES) begin
+        @(sample_event);
+        if (rx_source.idle()) break;
+        waited++;
+        started |= rx_in_tvalid;
+        if (started && !rx_in_tvalid)
+          fail($sformatf("bench: rx_in_tvalid low in cycle %0d inside the stream of blocks %04h to %04h", cycle,
+                         base + 2, base + 8));
+        if (started && rx_in_tvalid && rx_in_tready !== !low_due) begin
+          if (low_due)
+            fail($sformatf("rx_in_tready high in cycle %0d after the first beat of late block %04h index %0d with no context free (datasheet 4.3)",
+                           cycle, tag[15:0], tag[19:16]));
+          else if (after_first)
+            fail($sformatf("rx_in_tready low in cycle %0d after the first beat of block %04h index %0d, which holds a context, with %0d of 4 taken (datasheet 4.3)",
+                           cycle, tag[15:0], tag[19:16], taken));
+          else
+            fail($sformatf("rx_in_tready low in cycle %0d after beat %0d of block %04h index %0d, where no rule of datasheet 4.3 applies",
+                           cycle, beat, tag[15:0], tag[19:16]));
+        end
+
+        // what the beat taken in this cycle asks of the next
+        low_due = 1'b0;
+        after_first = 1'b0;
+        if (rx_in_fire) begin
+          tag = rx_capture_tag;
+          beat = rx_capture_beat - 1;
+          after_first = beat == 0;
+          if (after_first) taken = rx_blocks.size();
+          if (after_first && rx_capture_class == CLASS_LATE) begin
+            if (taken != 4) fail($sformatf("bench: %0d contexts taken at the late fragment of block %04h", taken, base));
+            low_due = 1'b1;
+            late_seen = 1'b1;
+          end
+        end
+      end
+      if (!late_seen) fail($sformatf("bench: the late fragment of block %04h never came between the open blocks", base));
+      wait_rx_closed();
     endtask
 
     // Four RX blocks of k 4, h 2 hold data 0 and a fifth opens. Before it,
