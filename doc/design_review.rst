@@ -909,3 +909,44 @@ Finding  Run and check                                                Result
 59       run 33 sign-off (bench), test=link and test=ordering;        pass
          make test-model (CI); make model at 90313e2
 =======  ===========================================================  ===============================
+
+11. Faults placed by hand
+=========================
+
+One-line faults placed by hand in the RTL show what the testbench can see
+beyond sign-off's mutant draw. Each was applied to a scratch copy of the
+RTL of dd76b06 and run with ``make bench`` on the testbench of 634174c, and
+none is kept in the repository. The following table gives the faults of
+the RX context match in rtl/fec_rx_path.sv (line 695, the compare of each
+context's ID with ``in_tuser[15:0]``) and the result.
+
+=========================  ==============================================  ==========================
+Compare of context i       Seen at the ports as                            Result
+=========================  ==============================================  ==========================
+``16*i +: 17``             a low cycle of ``rx_in_tready`` after the       test=ordering fails
+                           first beat of a block whose next context        (taken_context_ready,
+                           holds an odd ID, with no context free           13 errors)
+``16*i +: 15``             the same, for IDs with bit 15 set               test=ordering fails
+                                                                           (17 errors)
+``16*i+1 +: 16``           the same, for most IDs                          test=ordering fails
+                                                                           (17 errors)
+``16*(i^1) +: 16``         nothing: with no context free every context     passes, equivalent at
+                           is occupied, so the set of IDs compared is      the ports
+                           the same
+=========================  ==============================================  ==========================
+
+The compare is read only for the low cycle of ``rx_in_tready`` that the
+interface datasheet (section 4.3) gives after the first beat of a coded
+fragment whose ID holds no context. taken_context_ready takes every
+context with four blocks of odd IDs with bit 15 set, streams their other
+fragments with a beat offered in every cycle, and fails on any low cycle
+but the one after the first beat of a late fragment, which it requires.
+
+The datasheet's case of one free context cannot be reached at the ports.
+The RTL lowers ``rx_in_tready`` with one context free only when a coded
+first beat was taken in the cycle before, and a first beat is never taken
+in the cycle after another, since a fragment of one beat is followed by
+its odd-beat idle cycle. Read as the beat accepted before, two cycles
+earlier, the datasheet's clause describes a low cycle that the RTL does
+not make, and a probe of that case kept ``rx_in_tready`` high. The
+testbench asserts neither reading.

@@ -103,6 +103,14 @@ Closed in release 1.5:
   to SLVT, which run 33's first sign-off needed (port skew 53.4 ps, limit
   50 ps).
 
+The testbench of 634174c adds taken_context_ready to test=ordering. It
+checks that `rx_in_tready` stays high after the first beat of a fragment
+whose block holds a context while every context is taken, and that it is
+low for one cycle after the first beat of a late fragment
+([design review](doc/design_review.rst), section 11). The RTL and the flow
+are release 1.5's, and `make function` at 634174c gives the coverage and
+mutant figures of the table.
+
 Run 32 laid out the first form of the repair, which counted the missing
 fragments of each context at eviction, and missed the 40,000 um2 die
 goal by 59 um2. The flag that release 1.5 keeps with each context took its
@@ -114,6 +122,10 @@ Open:
   attempt. The column-end VSS straps of run 30 remain a trial.
 - The ECO stage made one hold swap, under its 1.0 ps margin, where
   releases 1.2 to 1.4 made none. Hold at FF is +0.8 ps.
+- The datasheet (4.3) also lowers `rx_in_tready` with one context free
+  after a coded first beat. The RTL can never reach that case at the ports,
+  and its wording reads wider than the RTL
+  ([design review](doc/design_review.rst), section 11).
 - The eviction order counts fragments and parity rows. A block that it
   takes as solvable stays unrecoverable when software has written a table
   whose coefficients are zero or equal for the fragments that it misses.
