@@ -942,11 +942,11 @@ context with four blocks of odd IDs with bit 15 set, streams their other
 fragments with a beat offered in every cycle, and fails on any low cycle
 but the one after the first beat of a late fragment, which it requires.
 
-The datasheet's case of one free context cannot be reached at the ports.
-The RTL lowers ``rx_in_tready`` with one context free only when a coded
-first beat was taken in the cycle before, and a first beat is never taken
-in the cycle after another, since a fragment of one beat is followed by
-its odd-beat idle cycle. Read as the beat accepted before, two cycles
-earlier, the datasheet's clause describes a low cycle that the RTL does
-not make, and a probe of that case kept ``rx_in_tready`` high. The
-testbench asserts neither reading.
+The datasheet gives that low cycle only when no context is free. The
+input-ready logic (``free_safe`` in rtl/fec_rx_path.sv) also holds the
+input with one context free when a coded first beat was taken in the cycle
+before, but that case cannot arise at the ports: a first beat is never
+taken in the cycle after another, since a fragment of one beat is followed
+by its odd-beat idle cycle. With one context free, ``rx_in_tready``
+therefore stays high after the first beat of a new block or of a late
+fragment. The testbench does not assert the case of one free context.

@@ -352,10 +352,7 @@ is low from its start until its last rebuilt beat has been read from the
 banks. ``rx_in_tready`` is also low for one cycle after the last beat of a
 fragment with an odd beat count, as on TX. It is low as well in the cycle
 after the first beat of a coded fragment whose ID holds no context (a new
-block, or a late fragment of a freed block) when no context is free, or when
-one is free and the beat accepted just before was also the first beat of a
-coded fragment, so that the tag is classified before the next beat is
-folded.
+block, or a late fragment of a freed block) when no context is free.
 
 When a new block finds all four contexts open, its first beat is accepted and
 forwarded at once, ``rx_in_tready`` then stays low while the evicted block is

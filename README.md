@@ -122,10 +122,6 @@ Open:
   attempt. The column-end VSS straps of run 30 remain a trial.
 - The ECO stage made one hold swap, under its 1.0 ps margin, where
   releases 1.2 to 1.4 made none. Hold at FF is +0.8 ps.
-- The datasheet (4.3) also lowers `rx_in_tready` with one context free
-  after a coded first beat. The RTL can never reach that case at the ports,
-  and its wording reads wider than the RTL
-  ([design review](doc/design_review.rst), section 11).
 - The eviction order counts fragments and parity rows. A block that it
   takes as solvable stays unrecoverable when software has written a table
   whose coefficients are zero or equal for the fragments that it misses.
